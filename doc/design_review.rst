@@ -1,0 +1,169 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and had only the requirements and the plan. They worked concrete cases
+through it and reported faults they could show. R1 to R10 are the findings
+of that review. S1 to S4 came from a second review of the revised plan. Each
+finding changed the plan, and the specification carries the fix. The last
+column names the testbench run (section Verification plan of the
+specification) or the layout run that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At depth 4 with one update per cycle to one bin, a single repeater
+       register on the credit or issue path makes the credit loop five
+       cycles. The bank then takes four requests in five cycles (1.25 cycles
+       per update), and the return buffer is one entry short for each added
+       stage.
+     - high
+     - No register may be added in the four-cycle loop of issue, partition
+       input, crossbar, credit return and credit capture. Spare cycles go
+       only on the return side, and the return buffer is sized from the
+       final latency.
+     - ``throughput`` at ``BANK_QUEUE_DEPTH`` 4 and 12 and at the chosen
+       depth. Flat timing across the hierarchy, each loop hop in one cycle.
+   * - R2
+     - ``ret_valid`` and ``ret_ready`` are both high in one cycle. If
+       ``ret_ready`` is registered before it reaches the output register,
+       the vector is repeated or lost, or ``ret_valid`` can only be high
+       every other cycle (2.0 cycles per gather).
+     - high
+     - ``ret_ready`` and ``req_valid`` drive the port registers' load enables
+       through a buffer tree, about 460 ps after the 425 ps input delay.
+       Every other west-edge port is registered at the edge.
+     - ``backpressure``, ``throughput``. Placed timing of the top, for the
+       ``ret_ready`` fan-out.
+   * - R3
+     - ``rst_n`` falls partway through a cycle in which a request handshake
+       completes. An unsynchronized assertion lets the transfer complete on
+       the same edge that clears the input register, so an accepted gather is
+       lost.
+     - medium
+     - Both resets are synchronized for assertion and release. ``req_ready``
+       and ``apb_ready`` are low in every cycle in which their domain's
+       synchronized reset is asserted.
+     - Reset runs: each reset at every phase of a request handshake and an
+       APB transfer, and an access in the first cycle after each reset.
+   * - R4
+     - Scatter-adds are queued when the saturating mode is set over APB. A
+       static mode bit reaches the bank before an older queued add of 0x20 to
+       0xFFFFFFF0, which saturates to 0xFFFFFFFF instead of wrapping to 0x10.
+     - medium
+     - The mode travels with each vector, in its queue entry and as
+       ``slot_req_opcode`` bit 2.
+     - ``apb``: mode changed with updates queued in every bank, results
+       against the reference model.
+   * - R5
+     - With a configuration copy in each clock domain, ``presetn`` alone
+       clears the APB copy while the core keeps saturating, and ``rst_n``
+       alone clears the core copy while the APB copy still reads 1.
+     - medium
+     - One copy of the configuration, in the ``clk`` domain. Writes cross by
+       handshake and every read returns a snapshot. ``presetn`` alone leaves
+       it, ``rst_n`` alone restores the defaults.
+     - Reset runs: configuration written, each reset alone, read back and
+       behaviour checked.
+   * - R6
+     - A word holds 5. A scatter-add of 1 and then a plain scatter of 7 reach
+       its bank in consecutive cycles. If the scatter writes early, the older
+       read-modify-write later writes 6 over the 7, and later updates fold
+       into 6.
+     - medium
+     - Every write to a bank passes the same compare and write-back stage. A
+       scatter replaces the pending value and an update adds to it, so writes
+       to one word land in request order.
+     - Bank pipeline model. ``ordering``: update, scatter, gather and update
+       to one word in consecutive cycles.
+   * - R7
+     - With gathers at full rate and the queue read and written, a
+       north-south cut of a 100 um spine band near the queue carries about
+       2,000 nets against 1,300 to 1,800 usable M4 and M6 tracks.
+     - high
+     - The band height is set from a cut count, planned at 130 um (die about
+       290 x 300 um), and confirmed at the first global route.
+     - Cut table in the specification, section Floorplan. First global route
+       of the top, its overflow map and layout picture.
+   * - R8
+     - The registers that the plan's widths fix come to about 12,000 at the
+       top, so it synthesizes to 22,000 to 27,000 cells against 17,000. The
+       SRAMs' 50 ps input hold would take about five buffers per input, some
+       7,600 at the top.
+     - medium
+     - The first synthesis sets the split between the levels, and
+       ``BANK_QUEUE_DEPTH`` sets the total nearest 113,000, with no padding
+       and no lost function. SRAM clocks run about 60 ps early, so hold is met
+       without delay chains.
+     - First synthesis of each level, cell counts. Hold buffer count of each
+       level after clock tree synthesis.
+   * - R9
+     - Counting the plan's pipeline table gave a gather latency of 8 or 9 by
+       convention, and a port-level bench sees 12 or more from the handshake.
+     - medium
+     - The table counts register-output cycles, latency 8 from the head. The
+       interface specification gives the fixed entry latency of 4, which the
+       bench subtracts.
+     - ``latency``, printing ``gather_latency_cycles`` and the end-to-end
+       count.
+   * - R10
+     - At 110 to 150 mW over about 0.08 mm2, fed from VDD and VSS bumps in a
+       50 um checkerboard, the top's static drop comes to about 2.3 to 3.1% at
+       1.0 times power-virus power, above a 1.6% share.
+     - high
+     - The bumps stay on the 50 um checkerboard. The 2.4% at 1.0 times power
+       is shared as 2.0% top and 0.4% partition. Hot spots are cleared by
+       straps and vias.
+     - Static IR at both levels on the ``power_virus`` activity, with the IR
+       maps and the record of each strap, via and clock-buffer change.
+   * - S1
+     - A scatter to word 0, a scatter to word 32 (same bank, next row) and a
+       gather of word 0 reach one bank in consecutive cycles. The gather skips
+       its read because writes to its word are in flight, but by its compare
+       stage the older write has left the single pending register, so it
+       misses the write to word 0.
+     - high
+     - A previous-pending register holds each write one cycle longer. Gathers
+       and updates compare both, and the newest match wins over the SRAM
+       data.
+     - Bank pipeline model. ``ordering``: this sequence and its variants.
+   * - S2
+     - The power virus defined at the specified scatter-add rate of one vector
+       per two cycles leaves the queue, issue and crossbar idle every other
+       cycle, so power and IR are judged at about half the real activity.
+     - high
+     - The power virus is one scatter-add vector accepted and issued every
+       cycle, alternating between the two halves of the banks, with random
+       data and a standing queue backlog. The bench checks that rate.
+     - ``power_virus`` with its rate check. Static IR at both levels on its
+       activity.
+   * - S3
+     - A core reset arrives during an APB read after the snapshot was taken.
+       The reset clears the snapshot before the ``pclk`` side captures it,
+       and the read returns zeros as good data. No minimum reset length was
+       given, so a short reset could leave the handshake half done.
+     - medium
+     - The snapshot register has no reset. Minimum lengths are stated
+       (``rst_n`` 6 ``pclk`` and 4 ``clk`` periods, ``presetn`` 4 ``pclk``
+       periods). The ``pclk`` side synchronizes the core reset state and
+       completes a waiting access with ``apb_slverr``.
+     - Reset runs: core reset in each cycle of an APB read and write, each
+       reset at its minimum length. ``apb``.
+   * - S4
+     - Requests arrive every other cycle while queued gathers drain. With one
+       read-ahead path in sequence order, the next read keeps losing its set
+       to a write, and the queue gives out only about one vector per two
+       cycles.
+     - high
+     - Each set has its own head buffer of two entries and reads whenever it
+       is not written. The issue stage takes from the two sets in turn.
+     - ``throughput``: arrivals every other cycle over a standing backlog,
+       drain rate checked.

@@ -1,0 +1,888 @@
+=================================
+Scatter-gather unit specification
+=================================
+
+Design
+======
+
+The scatter-gather unit (SGU) is the memory unit that sits beside the
+register file of one vector core of the imaging DSP. The camera SoC carries
+four cores, so the SGU is placed four times. It owns 32 KB of local data
+memory in 32 single-port banks of 256 x 32 bits and serves 16-lane vectors of
+four kinds: gather, scatter, scatter-add and histogram increment. It runs at
+1.06 GHz (943 ps) in ASAP7.
+
+A vector enters at a valid/ready request port on the west edge. Every lane
+adds its 16-bit index to the vector's 32-bit base to form a word address. The
+vector waits in a 128-entry request queue, and at the head of the queue its
+lanes are sent through a two-stage crossbar to the banks. A gather's results
+are collected in a return buffer and leave at a valid/ready return port in
+request order. Scatters, scatter-adds and histogram increments return nothing.
+Each bank has its own request queue and a read-modify-write pipeline that
+folds consecutive updates of one word into a pending sum, so repeated
+increments of one histogram bin run at one per cycle.
+
+An APB port on its own 100 MHz clock holds the identifier, the control bits
+and the event counters.
+
+The behaviour seen at the ports is specified in the interface specification.
+This document gives the structure behind it and the budgets that the layout
+must meet.
+
+Levels and names
+================
+
+The design is hardened in two levels. The partition is built once and placed
+four times, and the top holds everything else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+   * - partition
+     - ``sgu_partition``
+     - ``u_partition0`` to ``u_partition3``
+     - 24,000 each
+   * - top
+     - ``sgu_top``
+     - one
+     - 17,000 of its own
+
+The planned total is 4 x 24,000 + 17,000 = 113,000 cells, with 38 SRAM
+macros. The top's registers alone come to about 12,000, so its first
+synthesis is expected above the plan. The first synthesis of each level sets
+the split between the levels, and ``BANK_QUEUE_DEPTH`` then sets the total
+(section Sizing parameter).
+
+The shared sizes and opcodes are in the package ``sgu_pkg``. The partition is
+instantiated without parameter overrides, so both levels read the same
+values. Memories, clock gates and synchronizers sit behind wrappers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Contains
+     - Instances
+   * - ``sgu_queue_ram``
+     - ``fakeram7_64x256``
+     - ``u_queue_even0..2`` and ``u_queue_odd0..2`` in the top
+   * - ``sgu_bank_ram``
+     - ``fakeram7_256x32``
+     - one in each of ``u_bank0..7`` in every partition
+   * - ``sgu_clock_gate``
+     - ``ICGx1_ASAP7_75t_R``
+     - queue staging, return buffer entries, bank pipelines, counters
+   * - ``sgu_sync``
+     - two flip-flops
+     - level signals between ``clk`` and ``pclk``
+   * - ``sgu_reset_sync``
+     - two flip-flops and a test multiplexer
+     - ``rst_n`` and ``presetn``
+
+The clocks are ``clk`` (core) and ``pclk`` (APB). The SDC clock names equal
+the port names. The modes are ``func`` and ``shift``.
+
+Function and address map
+========================
+
+The opcodes are 0 gather, 1 scatter, 2 scatter-add and 3 histogram increment.
+A histogram increment adds 1 and ignores the lane's data. ``req_mask`` enables
+lanes, and a disabled lane does nothing and returns 0 in a gather.
+
+Each lane forms a 13-bit word address as (``req_base`` + zero-extended index)
+modulo 8192. A lane whose 33-bit sum exceeds 8191 has wrapped and is counted
+in an APB counter. The address splits as follows:
+
+* partition = addr[1:0]
+* bank within the partition = addr[4:2] (global bank = addr[4:0])
+* row within the bank = addr[12:5]
+
+A unit-stride vector therefore touches 16 different banks, four in each
+partition. Lane l owns slot l[3:2] on every partition port, and l[1:0] is its
+number within that slot group. The four lanes of a unit-stride vector that go
+to one partition lie in four different slot groups, so such a vector has no
+slot conflict.
+
+A plain scatter keeps only the highest enabled lane that writes a given word.
+Lower lanes to the same word are masked at address generation, which takes
+120 comparators. Because all lanes add the same base, two lanes meet on one
+word exactly when their indices agree in bits 12:0, so the comparators can
+work on the indices in parallel with the adders. Scatter-add and histogram
+increment apply every lane.
+
+The optional saturating mode (CTRL bit 1) makes scatter-add and histogram
+increment saturate at 0xFFFFFFFF instead of wrapping modulo 2^32. It is
+unsigned, so the result does not depend on the order of the updates. Each
+vector carries the mode as it stood at its request handshake, in its queue
+entry and as ``slot_req_opcode`` bit 2, so a change affects only vectors
+accepted after it.
+
+Requests to one word take effect in request order across vectors, whatever
+their opcodes. The outcomes for every case where requests meet are listed in
+the interface specification, section Ordering and conflicts.
+
+Top pipeline
+============
+
+Cycle numbers name the cycle in which a register's output holds the vector.
+Cycle 0 is the cycle at whose end ``req_valid`` and ``req_ready`` are both
+high. H is the cycle in which the vector is at the head of the queue, and H =
+4 when the unit holds nothing older.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Content
+   * - 1
+     - A0
+     - west-edge port registers, loaded on the handshake
+   * - 2
+     - A1
+     - 16 base-plus-index adders, wrap flags, same-word mask for plain
+       scatters
+   * - 3
+     - A2
+     - queue input register, written into its set or bypassed into that set's
+       head buffer
+   * - H
+     - head
+     - head buffer, per-lane partition, slot and bank, slot arbitration,
+       credit check, crossbar stage 1
+   * - H+1
+     - issue
+     - issue registers beside each partition's pins
+   * - H+2 to H+5
+     - partition
+     - section Partition and bank pipeline
+   * - H+6
+     - return in
+     - return input registers beside the partition pins
+   * - H+7
+     - assembly
+     - return buffer entry complete and selected for retirement
+   * - H+8
+     - return out
+     - ``ret_valid`` and ``ret_data`` registers at the west edge
+
+The A0 to A2 stages never stall. ``req_valid`` and ``ret_ready`` drive the
+load enables of their port registers through a buffer tree, because a
+valid/ready port must act on the other side's signal in the same cycle.
+Registering them first would either repeat or lose a vector, or halve the
+rate. Every other west-edge signal goes straight to or from a register at the
+edge.
+
+A gather that finds the unit empty is at the head in cycle 4 (the fixed entry
+latency) and ``ret_valid`` rises in cycle 12. The gather latency is counted
+from the head, 8 cycles against the limit of 12.
+
+Request queue
+=============
+
+The queue holds 128 vectors in six ``fakeram7_64x256``. An entry is 16 x
+(13-bit address + 32-bit data) + 16 lane enables (after the same-word mask) +
+2 opcode bits + 1 saturate bit = 739 of the 768 bits of three macros side by
+side. The wrap flags are counted at A1 and not stored.
+
+Vectors take sequence numbers in acceptance order. The even set
+(``u_queue_even0..2``) holds the even sequence numbers and the odd set
+(``u_queue_odd0..2``) the odd ones, so a write and a read can go on in the
+same cycle as long as they fall in different sets.
+
+* Each set has its own head buffer of two entries. A set reads its SRAM into
+  its head buffer in every cycle in which the set is not written and its head
+  buffer will have room. Both sets may read in the same cycle.
+* When a read and a write need one set in the same cycle, the write wins. The
+  second head buffer entry covers the lost read.
+* The issue stage takes vectors alternately from the even and the odd head
+  buffer, which keeps sequence order.
+* A vector whose set holds nothing older in the SRAM, and has no read in
+  flight, goes from A2 straight into its set's head buffer.
+
+With these rules the queue takes in and gives out one vector per cycle for
+any arrival pattern. An earlier arrangement with a single read-ahead path in
+sequence order lost its read to a write so often, with requests arriving
+every other cycle, that queued gathers drained at half rate. The per-set head
+buffers remove that case, because each set has to supply a vector only every
+second cycle and is written at most every second cycle.
+
+``req_ready`` is a register. It falls only when at least 128 vectors wait in
+the unit (accepted and not yet completely issued) and rises again once space
+frees.
+
+Issue
+=====
+
+The head vector's remaining lanes are its enabled lanes not yet issued. In
+cycle H the following happens for every partition p and slot s:
+
+* Slot arbitration picks the lowest remaining lane of slot group s that
+  targets p.
+* The credit check lets the picked lane for bank b issue only if credit[b] is
+  greater than the number of lanes picked for b in lower slots of the same
+  partition.
+* Crossbar stage 1 routes each issuing lane to slot s of its partition's
+  issue register.
+
+A slot conflict is two remaining lanes of one slot group that target one
+partition. They issue in successive cycles, and every such cycle counts in
+SLOT_CONFLICT_CYCLES. The vector leaves the head in the cycle in which its
+last remaining lane issues, and the next vector's lanes issue in a later
+cycle, never in the same one.
+
+A gather takes a return buffer entry in its first issue cycle and waits at
+the head while no entry is free. Its tag is the entry's index. A gather with
+no enabled lane still takes an entry and returns a vector of zeros.
+
+Credits
+-------
+
+The top keeps one credit counter per bank (32), reset to
+``BANK_QUEUE_DEPTH``. A credit stands for one free bank-queue entry and comes
+back when the bank's request enters the bank pipeline::
+
+    credit[b] <= credit[b] - issued(b) + credit_return(b)
+
+The credit loop is four cycles. A request decided in H is in the issue
+register in H+1 and enters its bank in H+2 when it bypasses the bank queue.
+``credit_return`` holds the credit in H+3, the top's capture register in H+4,
+and the issue decision of H+4 uses it. Four requests to one bank are
+therefore in the loop at once, and a depth of 4 sustains one request per bank
+per cycle.
+
+No register may be added anywhere in this loop (issue, partition input,
+crossbar stage 2, credit return, credit capture). With one more register the
+loop takes five cycles, and at depth 4 a bank then takes four requests in
+five cycles, 1.25 cycles per update against the limit of 1.0. The floorplan
+therefore puts the issue and credit capture registers beside each
+partition's pins and gives every hop of the loop one cycle. Spare cycles may
+be used only on the return side (H+5 to H+8).
+
+Crossbar
+--------
+
+The crossbar has two stages. Stage 1 in the top gives every partition port
+four slots, each fed from the four lanes of its slot group. Stage 2 in each
+partition routes the four slots to the eight banks and pushes up to four
+requests per cycle into the bank queues, in slot order.
+
+Partition and bank pipeline
+===========================
+
+Every partition pin is registered on both sides, except ``clk``, ``scan_en``
+and the scan ports. ``rst_n`` of the partition is the top's synchronized core
+reset, registered once at the partition input and then fanned out. The
+partition has no configuration input.
+
+Each of the eight banks has a bank queue of ``BANK_QUEUE_DEPTH`` entries
+(opcode 3, row 8, data 32, slot 2, lane 2, tag 4, 51 bits), a
+``fakeram7_256x32`` and a read-modify-write pipeline. The queue is a FIFO with
+up to four pushes per cycle in slot order and one pop per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Content
+   * - H+2
+     - S0
+     - slot input registers, crossbar stage 2, bank queue push or bypass, the
+       enter decision, SRAM address and controls at the macro pins
+   * - H+3
+     - S1
+     - SRAM ``rd_out``
+   * - H+4
+     - S2
+     - read data registered at once, pending compare, 32-bit add, select
+   * - H+5
+     - pending
+     - write-type result written to the SRAM in this cycle (write-back),
+       gather result in the slot output register at the pins
+   * - H+6
+     - previous-pending
+     - the pending register one cycle later
+
+Enter decision
+--------------
+
+The request at the head of the bank queue, or the bypassing request from the
+slot input register when the queue is empty, is in S0. Write-type requests
+are scatter, scatter-add and histogram increment.
+
+* It needs a value if it is a gather, scatter-add or histogram increment.
+* It matches in flight if a write-type request with the same row is in S1 or
+  S2. It then needs no read, because forwarding supplies the value.
+* The port is busy when a write-back happens in this cycle.
+
+The request enters the pipeline unless it needs a read while the port is
+busy, or it is a gather and its result would have no room. Otherwise it waits
+(a bank stall), and its credit returns late. Entering frees the queue entry,
+and ``credit_return`` for the bank is set in the next cycle. Once in the
+pipeline a request never stalls, and the write-back always has the port.
+
+Forwarding and write-back
+-------------------------
+
+In S2 the value is taken, newest first, from:
+
+#. the pending register if its row matches,
+#. else the previous-pending register if its row matches,
+#. else the registered SRAM data.
+
+The new value is the lane's data for a scatter, value + data for a
+scatter-add and value + 1 for a histogram increment, each unsigned and
+saturating at 0xFFFFFFFF when the vector's saturate bit is set, else modulo
+2^32. A gather returns the value.
+
+A write-type result goes into the pending register and is written to the SRAM
+in that cycle. Two write registers are needed because of how the match works.
+A write that is in S1 when a later request is in S0 sits in the pending
+register when that request reaches S2. A write that is in S2 at that time sits
+in the previous-pending register. Both are still missing from what the later
+request would have read, so both are compared, and the newer one wins. An
+example is a scatter to word 0, a scatter to word 32 (same bank, next row) and
+a gather of word 0 in consecutive cycles into one bank. The gather skips its
+read and must find word 0 in the previous-pending register, behind a newer
+pending write to another row.
+
+Every write to a bank passes the same compare and write-back stage. A plain
+scatter replaces the pending value and an update adds to it, so writes to one
+word land in the SRAM in request order, whatever their opcodes.
+
+Port use
+--------
+
+A plain scatter uses the single port once, for its write. A scatter-add or
+histogram increment of a word not in flight uses it twice (read in S0, write
+three cycles later), so a bank takes a new word every two cycles. Updates that
+match a write in flight skip the read, so updates to one bin run at one per
+cycle per bank. A gather uses the port once.
+
+Gather results go to a return arbiter per slot. Each bank has one result
+register for a result that the arbiter did not take, and a bank never drops a
+result. Without stalls the partition takes 3 cycles from its slot input
+register (H+2) to its slot output register (H+5).
+
+Return buffer
+=============
+
+The return input registers (four slots on each of four partitions) write lane
+data into the entry named by the tag and set its done bit. Entries retire
+strictly in allocation order, so returns come back in request order. An entry
+holds 16 x 32 bits of data and 16 done bits.
+
+The number of entries comes from the reserve-to-free loop. The issue decision
+in H takes the entry, and the entry is freed when its vector is loaded into
+the ``ret_data`` register at the end of H+7, so the decision in H+8 can take
+it again. At one gather per cycle the gathers decided in H to H+7 all hold an
+entry, so a latency of L cycles from the head to ``ret_valid`` needs L
+entries. We provide 12 (``RETURN_ENTRIES``), enough for the planned latency of
+8 and for any return-side stages added up to the latency limit of 12,
+without resizing. The tag is 4 bits.
+
+Entries are reserved at issue, so the partitions never see back-pressure.
+When ``ret_ready`` is held low the buffer fills and gathers wait at the head.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Domain
+   * - ``clk``
+     - 943 ps
+     - 10 ns
+     - everything except the APB side of the crossing
+   * - ``pclk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+     - APB slave and its half of the handshake
+
+In ``shift`` both clocks run at 10 ns and ``scan_en`` is 1.
+
+Both resets are active low. Each passes a two-flop synchronizer
+(``sgu_reset_sync``) in its own domain, for assertion and release alike, and
+the synchronized reset is the synchronous reset of every register in that
+domain. No ASAP7 scan flip-flop has an asynchronous reset, and an
+asynchronous assertion feeding synchronous resets could complete a transfer
+on the same edge that clears its register. ``req_ready`` and ``apb_ready``
+are low in every cycle in which their domain's synchronized reset is
+asserted. When ``test_mode`` is 1 the reset pin replaces the synchronizer
+output. The partitions get the top's synchronized core reset and register it
+once at their input.
+
+Minimum reset lengths
+---------------------
+
+Both clocks must run during a reset.
+
+``rst_n`` must be low for at least 6 ``pclk`` periods (60 ns) and at least 4
+``clk`` periods.
+
+* On the ``clk`` side the reset must be caught by the synchronizer and reach
+  the partitions through their input register. Four ``clk`` periods keep the
+  synchronized reset asserted on at least three edges, which covers that
+  extra register with an edge to spare.
+* On the ``pclk`` side an access waiting for the acknowledge must see the core
+  reset and end before the core leaves it, or the core would take a stale
+  request after release. The core's synchronized reset asserts within 3
+  ``clk`` periods (2.8 ns), the ``pclk`` synchronizer shows it within 3
+  ``pclk`` periods (two flops and the phase of the first sampling edge), and
+  the access completes and drops its request on the next ``pclk`` edge. That
+  is about 33 ns, and 60 ns leaves more than two ``pclk`` periods of margin.
+
+``presetn`` must be low for at least 4 ``pclk`` periods (40 ns). It must be
+caught by the ``pclk`` synchronizer and hold for one edge on which every
+``pclk`` register is reset, which clears the request. The ``clk`` side then
+sees the request fall through its two flops and drops the acknowledge, in
+under 3 ns, so the acknowledge is low before the ``pclk`` side can raise a
+new request. That is about 2.3 periods, and four leave more than one to
+spare.
+
+APB crossing
+============
+
+The only copy of the configuration lives in the ``clk`` domain. Writes reach
+it, and reads leave it, through a four-phase request and acknowledge
+handshake.
+
+#. The ``pclk`` side holds the address, direction and write data in
+   registers and raises the request, but only while its synchronized
+   acknowledge is low.
+#. The ``clk`` side sees the request through two flops. It performs the
+   write, or copies the addressed register into a snapshot register, and
+   raises the acknowledge.
+#. The ``pclk`` side sees the acknowledge through two flops, captures the
+   snapshot, completes the access and drops the request.
+#. The ``clk`` side sees the request fall and drops the acknowledge.
+
+Only the request, the acknowledge and the core reset state pass through
+synchronizers. The address, write data and snapshot are held still by the
+handshake while the other side reads them. Their paths are bounded to one
+``clk`` period with ``-ignore_clock_latency``, well inside the two cycles that
+the request or acknowledge spends in its synchronizer.
+
+The snapshot register has no reset. A core reset that arrives after the
+snapshot was taken cannot clear it, so a read whose acknowledge was seen
+returns the data taken before the reset. Without this, a core reset in the
+middle of a read could return cleared data as good.
+
+The ``pclk`` side also synchronizes the core's reset state. While it sees the
+core in reset, a new access completes at once with ``apb_slverr`` = 1 and
+``apb_rdata`` = 0, and an access waiting for the acknowledge completes the
+same way and drops its request. ``presetn`` alone leaves the configuration
+and counters as they are. ``rst_n`` alone returns them to their reset values.
+
+Scan and clock gates
+====================
+
+All flip-flops are scanned except the flops of ``sgu_reset_sync`` and
+``sgu_sync``. The reset synchronizers are bypassed by ``test_mode`` in test,
+and the data synchronizers are kept as plain flop pairs so that nothing is
+added to their settling path. After synthesis the plain flip-flops are swapped
+for ``SDFHx1``, whose only output is QN, and stitched by location. A chain
+holds flops of one clock domain only, at most 1,000 of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Domain
+     - Chains
+     - Top port index
+   * - each partition p
+     - ``clk``
+     - 10
+     - p x 10 + c for chain c (0 to 39)
+   * - top
+     - ``clk``
+     - 20
+     - 40 to 59
+   * - top
+     - ``pclk``
+     - 1
+     - 60
+
+Ten chains cover a partition of up to 10,000 flops and twenty cover the top's
+own ``clk`` flops up to 20,000, which leaves room above the plan's 12,000. The
+partition's ``scan_out`` is tied to 0 in the RTL and connected by stitching.
+
+Clock gates (``sgu_clock_gate``) sit on the queue staging, the return buffer
+entries, the bank pipelines and the counters. Their test enable is
+``scan_en``, so every gated flop shifts.
+
+Floorplan
+=========
+
+The four partitions sit at the corners of the die, flush with its edges, and
+the top's logic and queue SRAMs fill a cross-shaped spine between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Corner
+     - Orientation
+   * - ``u_partition0``
+     - NW
+     - R0
+   * - ``u_partition1``
+     - NE
+     - MY
+   * - ``u_partition2``
+     - SW
+     - MX
+   * - ``u_partition3``
+     - SE
+     - R180
+
+The partition's pins lie on the edge that faces the horizontal spine band
+(its south edge in R0), in the half nearest the die centre (its east half in
+R0). With the orientations above every copy's pins face the centre, next to
+the issue and return registers.
+
+Partition
+---------
+
+The eight bank SRAMs stand in one row along the outer long edge. Their signal
+pins are all on the west edge of the macro on M4, so a macro cannot be turned
+by 90 degrees. They are placed in four pairs with their pin edges facing each
+other across a shared channel (MY on the left of each pair, R0 on the right,
+in the partition's own R0 frame), and each channel opens toward the banks'
+queues and read-modify-write logic. Crossbar stage 2 and the slot registers
+sit at the inner corner by the pins. The row takes 8 x 8.36 = 67 um of the
+long edge for the macros, which leaves about 73 um for the four channels.
+
+The outline is fixed at RTL freeze from the first synthesis at 56%
+utilization, counting standard cells, taps and macros over the core::
+
+    outline area = (cell area + macro area) / 0.56
+    macro area   = 8 x 8.36 um x 42.0 um = 2,809 um2
+
+The aspect ratio stays at about 140 : 85, with the long edge east-west. The
+plan's first estimate is 11,600 um2 (about 140 x 85 um), which holds 24,000
+cells at an average of about 0.15 um2. This average is an assumption until the
+first synthesis.
+
+The partition has 400 pins (225 inputs, 175 outputs). At one pin per two M5
+tracks (96 nm) they take 38 um of the 70 um half-edge.
+
+Spine band
+----------
+
+The band runs across the full width of the die between the north and south
+partition rows, and a vertical channel of 10 um runs between the partition
+columns. We read "channel" as the gap between a partition and its neighbour
+(the band, another partition or the die edge), and every such gap is at most
+10 um. The band holds all top logic and the queue SRAMs:
+
+* west end: port registers and address generation,
+* west half: the even queue set and the return buffer,
+* east half: the odd queue set,
+* centre: head buffers, slot arbitration, credit counters, and the issue and
+  return registers at the partition pins,
+* south-centre: the APB block, reached through the southern vertical channel.
+
+The six queue macros face their pin edges west, toward the logic that writes
+them (R0, or MX in the band's south half).
+
+The band's height comes from a cut count. Only M4 and M6 run east-west for
+signals, since M2 serves the cells and M8 and M9 carry power. A north-south
+cut between the even queue set and the centre carries the write entry to the
+odd set (739 bits), the even set's read entry (739) and the return data
+(about 520), about 2,000 nets at full gather rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - M4 pitch, tracks per um of height
+     - 48 nm, 20.8
+   * - M6 pitch, tracks per um of height
+     - 64 nm, 15.6
+   * - Both layers, half of the tracks usable
+     - 18.2 per um
+   * - Height for 2,000 nets, cut clear of the macros
+     - 2,000 / 18.2 = 110 um
+   * - Height for 2,000 nets, cut through a queue macro (M4 lost over 46.8
+       um)
+     - (4,000 + 46.8 x 20.8) / 36.5 = 136 um
+
+We plan 130 um. At half use it gives 2,370 tracks where the cut is clear of
+the macros. Where the cut crosses a queue macro it needs 53% of the tracks.
+The first global route of the top confirms the height.
+
+Die
+---
+
+The die is 2 x 140 + 10 = 290 um wide and 2 x 85 + 130 = 300 um high, about
+0.087 mm2, until the partition outline is fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Check
+   * - west
+     - request, return, ``clk``, ``rst_n`` (1,336)
+     - at one pin per two tracks of M4 and M6 they need 73 um of the 130 um
+       band
+   * - south
+     - APB, ``pclk``, ``presetn`` (83), scan and test (124)
+     - at one pin per two tracks of M5 and M7 they need about 11 um, so they
+       are centred on the vertical channel
+
+Routing layers are M1 to M6 in the partitions and up to M7 at the top. M8
+and M9 carry power only.
+
+Power grid and IR
+=================
+
+In the partition, M1 rails are tied to M5 and M6 straps, and the M6 straps are
+the partition's supply pins. The SRAMs' M4 supply pins are reached by the M5
+straps. The top uses the same grid in the band, adds M7 straps over the whole
+die that land on every partition's M6 pins, and meshes on M8 and M9. Bumps on
+a 50 um pitch cover the whole die, VDD and VSS in a checkerboard, so each
+rail's bumps are 71 um apart on the diagonal. Each bump feeds the M9 straps
+under a 20 um square pad, and these feed points are the sources for IR
+analysis.
+
+The limit on static drop is 3% per rail at 1.25 times power-virus power, at
+both levels. Static drop scales with current, so this
+is 3 / 1.25 = 2.4% at 1.0 times that power. The drop from a bump to a cell is
+the top's drop (bump to partition pin) plus the partition's (pin to cell), so
+the 2.4% is shared out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share at 1.0 x power virus
+     - At 1.25 x
+   * - top (bumps to partition pins)
+     - 2.0%
+     - 2.5%
+   * - partition (its pins to its cells)
+     - 0.4%
+     - 0.5%
+   * - sum
+     - 2.4%
+     - 3.0%
+
+The top takes the larger share because it carries the whole current from
+sparse bumps. The power virus is estimated at 110 to 150 mW at TT, of which
+47 mW is SRAM (32 x 1.0 mW + 6 x 2.5 mW), which is 1.3 to 1.7 W/mm2 over the
+die. The partition's current travels only from the nearest M7 crossing down
+to its cells. The SRAM figures are estimates, since no characterized SRAM
+power exists.
+
+Hot spots in the power-virus IR map are cleared by added straps and vias and
+by spreading clustered clock buffers, without losing slack. The straps take
+tracks from the congested band, so each change is recorded with its figures
+before and after.
+
+Timing budgets
+==============
+
+Setup is checked at SS, 0.63 V, 100 C and hold at SS and FF, with 5% OCV
+derates and 10% on the SRAMs, whose views are typical only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - ``clk`` period
+     - 943 ps
+   * - uncertainty
+     - 28 ps setup, 8 ps hold
+   * - register to register
+     - 915 ps, less clock-to-Q and setup
+   * - partition pins, outside (70%)
+     - 660 ps as input and output delay in the partition's constraints
+   * - partition pins, inside (30%)
+     - 283 ps, 255 ps after uncertainty
+   * - request and ``ret_ready`` inputs
+     - 425 ps outside, 490 ps inside, about 460 ps after setup for the
+       ``req_valid`` and ``ret_ready`` load-enable trees
+   * - ``req_ready``, ``ret_valid``, ``ret_data`` outputs
+     - 470 ps outside, 445 ps inside for clock-to-Q and the wire to the pin
+   * - APB inputs and outputs
+     - 4 ns outside, 5.97 ns inside the 10 ns ``pclk`` period
+   * - ``clk`` to ``pclk`` crossings
+     - 943 ps, ``set_max_delay -ignore_clock_latency``, no hold check
+   * - port registers
+     - within 47 ps (5% of the period) of the mean clock arrival
+   * - ``shift`` mode
+     - 10 ns on both clocks, same uncertainty
+
+Port input delays have a minimum of 0. Every partition pin is registered on
+both sides, so a boundary path is one top register, the channel and one
+partition register, and the 70/30 split gives the top side the longer run
+from the band.
+
+Flip-flops and clock buffers are LVT, and SLVT is held to at most 32% of the
+cells.
+
+SRAM clock advance
+------------------
+
+The SRAM clock pins are clocked about 60 ps ahead of the registers that drive
+them. The macros need 50 ps of hold on every input, and with 8 ps of hold
+uncertainty an advance of 58 ps or more meets hold for any register-to-SRAM
+path without delay cells. About 1,600 inputs at the top and 340 per partition
+would otherwise need several hold buffers each. The advance must hold at the
+fast corner, where tree delays are smallest, so it will be somewhat larger at
+the slow corner.
+
+The cost falls on the SRAM inputs, which have 943 - 60 - 50 - 28 = 805 ps
+less clock-to-Q. The read data gains the same time. ``rd_out`` is valid 240
+ps after the SRAM clock (218 ps plus 10% for the typical-only view), 180 ps
+after the register clock, and is registered at once.
+
+Known long paths
+----------------
+
+* The combining path in S2 (pending compare, 32-bit add, select), fixed to
+  one cycle so that back-to-back bin updates do not stall.
+* The issue decision, which fans out to 16 lanes, 32 credit counters, the
+  return buffer allocation and the head buffer advance.
+* The bypass into the bank pipeline in S0 (crossbar stage 2, enter decision,
+  SRAM pins), with the 60 ps advance taken off.
+* The same-word mask comparators at A1.
+* SRAM read data, 240 ps as above.
+
+Our estimate of the combining path uses LVT cells of the kit's slow-corner
+library at light load (inverter about 16 ps, NAND2 22 ps, XOR2 30 ps,
+flip-flop clock-to-Q 62 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Estimate
+   * - clock-to-Q, row compare against pending and previous-pending, 3:1
+       value select
+     - 180 ps
+   * - 32-bit prefix adder
+     - 250 ps
+   * - saturation and result select
+     - 95 ps
+   * - fan-out and wire to the pending and result registers
+     - 60 ps
+   * - setup
+     - 25 ps
+   * - total
+     - 610 ps against 915 ps
+
+Throughput and latency
+======================
+
+The figures hold without slot or bank conflicts and at any
+``BANK_QUEUE_DEPTH`` from 4 to 12.
+
+* Gather, one vector per cycle. The head issues all 16 lanes of a
+  conflict-free vector in one cycle, the queue gives out one vector per cycle,
+  each bank takes one read per cycle and each slot returns one result per
+  cycle. The return buffer of 12 entries covers the 8-cycle reserve-to-free
+  loop.
+* Scatter-add, two cycles per vector when every vector updates new words in
+  the same 16 banks. Each new word needs the bank's port twice.
+* Updates to one bin, one per cycle per bank. Every update after the first
+  matches a write in flight and skips its read, and the credit loop of four
+  cycles keeps the bank fed at depth 4.
+* Plain scatter uses the port once, so a conflict-free stream also runs at one
+  vector per cycle.
+* Gather latency from the head to ``ret_valid``, 8 cycles (table in section
+  Top pipeline). The fixed entry latency from the handshake to the head is 4,
+  so a port-level bench sees 12 from the handshake and subtracts 4.
+
+The limits are 1.0, 2.0 and 1.0 cycles and 12 cycles. The measurement rules
+are in the interface specification, sections Latency and Throughput.
+
+Sizing parameter
+================
+
+``BANK_QUEUE_DEPTH`` is the number of entries in each bank queue. It is
+planned at 8, and any value from 4 to 12 is accepted, since the throughput
+figures hold at 4 and above. It is set once, after the first synthesis, to the
+value that brings the placed cell count of the whole design (four partitions
+and the top) nearest 113,000. Each entry adds 51 flip-flops per bank, with
+their write enables and a wider read multiplexer, so the count per entry is
+taken from the first synthesis. The value is never raised to pad the count.
+
+Verification plan
+=================
+
+The top-level testbench is self-checking and sees only the ports. It keeps a
+memory image, applies every request in request order and checks every
+return, every counter read and every port rule of the interface
+specification. The partitions are tested where they stand. The runs are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - ``power_virus``
+     - One scatter-add vector accepted and issued every cycle, random data,
+       no conflicts, alternating between the two halves of the banks so that
+       each bank gets a new word every two cycles, and a standing queue
+       backlog so that the queue is read and written and nothing bypasses.
+       The bench checks that rate. Its activity gives power and IR.
+   * - ``throughput``
+     - The gather, scatter-add and same-bin figures. Requests arriving every
+       other cycle over a standing backlog, which must drain at full rate.
+       Also run at ``BANK_QUEUE_DEPTH`` 4 and 12 from a make target that
+       builds a copy of the package.
+   * - ``latency``
+     - One gather into an empty unit. Prints the end-to-end count and
+       ``gather_latency_cycles``.
+   * - ``backpressure``
+     - Random gaps on ``req_valid`` and random ``ret_ready``, return order,
+       the return buffer filling, ``req_ready`` falling only with 128 vectors
+       waiting.
+   * - ``apb``
+     - Register map, reset values, ignored writes to read-only registers,
+       unmapped addresses, counter enable and clear, every counter against
+       the traffic, saturating mode changed with updates queued in every
+       bank.
+   * - ``ordering``
+     - Lanes on one word within a vector for each opcode, vectors on one word
+       in a row with mixed opcodes, wrap, and the directed cases from the
+       design review and the bank pipeline model (update, scatter, gather
+       and update to one word in consecutive cycles, scatter of word 0,
+       scatter of word 32 and gather of word 0 into one bank).
+   * - ``conflicts``
+     - Slot conflicts, bank conflicts and even/odd queue collisions, with
+       results unchanged and the stall counters checked.
+   * - reset runs
+     - Each reset alone in mid-traffic and at every phase of a request
+       handshake and an APB transfer, both together, each at its minimum
+       length from a random state, an access in the first cycle after each
+       reset, configuration kept or restored as specified, APB during core
+       reset.
+   * - ``model_trace``
+     - Mixed random traffic generated by the reference model, with every
+       return and counter compared with the model's results.
+
+The protocol models are checked before the RTL is written, at the smallest
+size at which requests collide. A message model covers the APB request and
+acknowledge crossing with both resets, and treats a message that a state does
+not expect as an error. A bank pipeline model follows one bank cycle by cycle
+with its queue, S0 to S2, the pending and previous-pending registers and only
+the stalls and forwarding stated in section Partition and bank pipeline. They
+check ownership, data, order and deadlock, and every counterexample becomes
+a directed case in the ``ordering`` or reset runs.
