@@ -1,0 +1,82 @@
+export DESIGN_NAME = sgu_partition
+export DESIGN_NICKNAME = sgu_partition
+export PLATFORM = asap7
+export PROJECT_FLOW ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+LEVEL_FLOW = $(PROJECT_FLOW)/sgu_partition
+
+# NETLIST AND CONSTRAINTS
+# flow/flow.mk synthesizes and writes 1_2_yosys.v and 1_2_yosys.sdc (both SDC files of the
+# level) before the stock flow starts. The constraint checks read the SDC in each mode.
+export SDC_FILE = $(FLOW_SDC)
+export SDC_MODES = layout func shift
+
+# LIBRARIES
+# Slow and fast corners, each with the three flavours. The bank SRAM has one view for both.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+# Outline from the first synthesis of the partition at the specification's 56%, counted as
+# placed cells, taps and macros over the core:
+#   synthesized standard cells                        3,779 um2 (23,144 cells)
+#   scan swap, 6,234 flops from DFFHQNx1 to SDFHx1     +454 um2
+#   taps, port buffers and placement repair            +351 um2
+#   placed standard cells                             4,584 um2
+#   eight SRAMs, 8.36 x 42.0 um each                  2,809 um2
+#   core at 56%: 7,393 / 0.56                        13,202 um2
+# At the plan's 140 : 85 the core is 147.42 x 89.64 um (2,730 sites by 332 rows, 13,215 um2).
+# The die adds 1.08 um at every edge for the pins: 149.58 x 91.80 um.
+export DIE_AREA = 0 0 149.58 91.80
+export CORE_AREA = 1.08 1.08 148.50 90.72
+export POST_FLOORPLAN_TCL = $(LEVEL_FLOW)/floorplan.tcl
+
+# MACROS
+# The SRAMs stand in pairs whose pin edges face a routing channel. Rows are cut across the
+# whole channel, so no short row without a tap is left there.
+export MACRO_PLACEMENT_TCL = $(LEVEL_FLOW)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_FLOW)/common/check_macros.tcl
+export SRAM_CHANNEL = 6.48
+export MACRO_ROWS_HALO_X = 3.24
+export MACRO_ROWS_HALO_Y = 2.16
+export MACRO_PLACE_HALO = 3.24 2.16
+
+# POWER GRID AND PINS
+export PDN_TCL = $(LEVEL_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(LEVEL_FLOW)/pins.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_FLOW)/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(LEVEL_FLOW)/detail_place.tcl
+export SCAN_CHAINS = clk 0 10
+export SCAN_MAX_LENGTH = 1000
+
+# CLOCK TREE
+# The SRAM clock pins leave the tree while it is built. Each is then fed by a buffer of its own
+# from the tree net that brings it nearest 60 ps ahead of the registers' mean arrival at the
+# fast corner, so that the SRAMs' 50 ps input hold needs no delay cells. MACRO_CLOCK_DELAY is
+# the first guess of that buffer's delay with its wire, and the log gives each SRAM's advance.
+# Timing is repaired after the tree by the hook, once the SDC is read again with the tree built,
+# so port budgets count from the registers' mean clock arrival. Hold keeps 6 ps in hand for flat
+# timing across the hierarchy.
+export PRE_CTS_TCL = $(PROJECT_FLOW)/common/macro_clock_detach.tcl
+export POST_CTS_TCL = $(PROJECT_FLOW)/common/post_cts.tcl
+export MACRO_CLOCK_CELLS = fakeram7_*
+export MACRO_CLOCK_PIN = clk
+export MACRO_CLOCK_PORT = clk
+export MACRO_CLOCK_ADVANCE = 60
+export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export MACRO_CLOCK_DELAY = 40
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 6
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
