@@ -18,7 +18,7 @@ package sgu_pkg;
   localparam int BANK_QUEUE_DEPTH    = 8;   // entries per bank queue, 4 to 12
   localparam int CREDIT_BITS         = 4;
   localparam int QUEUE_ENTRIES       = 128;
-  localparam int RETURN_ENTRIES      = 12;
+  localparam int RETURN_ENTRIES      = 10;  // eight cover the reserve-to-free loop, two spare for return-side stages
   localparam int TAG_BITS            = 4;
 
   // SCAN

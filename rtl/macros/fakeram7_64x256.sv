@@ -1,0 +1,24 @@
+// Simulation model of the 64 x 256 single-port SRAM macro.
+module fakeram7_64x256 (
+  output logic [255:0] rd_out,
+  input  logic [5:0]   addr_in,
+  input  logic         we_in,
+  input  logic [255:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [255:0] memory [64];
+
+  // A write cycle returns the old word. With ce_in low rd_out keeps its value here, but the
+  // macro gives no such promise, so the design must capture rd_out in the cycle after the read.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
