@@ -21,11 +21,11 @@ SIM_CMD = $(POPPY) sim
 VERILATE_CMD = $(POPPY) verilate
 
 # EQUIVALENCE
-# $(call eqcheck_job,FOLDER,TOP,RTL,RTL_DIRS,LIBS,NETLIST,STAGES,CLOCKS,CONSTANTS,REMOVED_PORTS)
+# $(call equivalence_job,FOLDER,TOP,RTL,RTL_DIRS,LIBS,NETLIST,STAGES,CLOCKS,CONSTANTS,REMOVED_PORTS)
 # proves NETLIST equal to the RTL in FOLDER, a real path. The job is filled in from
 # tools/eqcheck/scan_netlist.yaml. CONSTANTS are NAME:VALUE words. Outputs that the RTL ties
 # and the layout rewires (scan outputs) are taken off both sides. Only exit 0 passes.
-define eqcheck_job
+define equivalence_job
 	rm -rf $(1) && mkdir -p $(1)/in
 	$(GATESYN) ref --top $(2) $(foreach lib,$(5),--lib $(lib)) \
 	  $(foreach port,$(10),--remove-port $(port)) \
