@@ -114,7 +114,7 @@ run-$(1):
 	$$($(1)_ORFS) run RUN_SCRIPT=$$(abspath $$(SCRIPT))
 
 .PRECIOUS: $$($(1)_WORK)/%.def
-.PHONY: run-$(1) synth-$(1) floorplan-$(1) place-$(1) dplace-$(1) cts-$(1) grt-$(1) route-$(1) finish-$(1) eqcheck-$(1) clean-$(1)
+.PHONY: run-$(1) synth-$(1) floorplan-$(1) place-$(1) dplace-$(1) cts-$(1) grt-$(1) route-$(1) finish-$(1) equivalence-$(1) clean-$(1)
 synth-$(1): $$($(1)_RESULTS)/1_synth.odb
 floorplan-$(1): $$($(1)_RESULTS)/2_floorplan.odb
 place-$(1): $$($(1)_WORK)/3_3_place_gp.def $$($(1)_WORK)/3_3_place_gp.png
@@ -125,12 +125,12 @@ route-$(1): $$($(1)_WORK)/5_route.def
 finish-$(1): $$($(1)_WORK)/6_final.def
 
 # Equivalence of the last placed netlist with the RTL, scan held off
-eqcheck-$(1): $$($(1)_WORK)/3_3_place_gp.def
-	$$(call eqcheck_job,$$(realpath $$($(1)_WORK))/eqcheck,$$($(1)_TOP),$$($(1)_RTL),$$($(1)_RTL_DIRS),$$(call asap7_libs,SS) $$($(1)_SRAM_LIBS),$$($(1)_WORK)/3_3_place_gp.v,$$($(1)_WORK)/synth/stages,$$($(1)_CLOCKS),$$($(1)_TEST_HOLD),$$($(1)_SCAN_OUTPUTS))
+equivalence-$(1): $$($(1)_WORK)/3_3_place_gp.def
+	$$(call equivalence_job,$$(realpath $$($(1)_WORK))/equivalence,$$($(1)_TOP),$$($(1)_RTL),$$($(1)_RTL_DIRS),$$(call asap7_libs,SS) $$($(1)_SRAM_LIBS),$$($(1)_WORK)/3_3_place_gp.v,$$($(1)_WORK)/synth/stages,$$($(1)_CLOCKS),$$($(1)_TEST_HOLD),$$($(1)_SCAN_OUTPUTS))
 
 clean-$(1):
 	rm -rf $$($(1)_WORK)/results $$($(1)_WORK)/logs $$($(1)_WORK)/reports $$($(1)_WORK)/objects \
-	  $$($(1)_WORK)/synth $$($(1)_WORK)/eqcheck $$($(1)_WORK)/*.def $$($(1)_WORK)/*.v $$($(1)_WORK)/*.png
+	  $$($(1)_WORK)/synth $$($(1)_WORK)/equivalence $$($(1)_WORK)/*.def $$($(1)_WORK)/*.v $$($(1)_WORK)/*.png
 endef
 
 $(eval $(call level_rules,sgu_partition))
