@@ -1,0 +1,41 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := ci
+.DELETE_ON_ERROR:
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
+
+include tools/tools.mk
+include flow/flow.mk
+include flow/sgu_top/targets.mk
+include murphi/model.mk
+
+LEVELS := sgu_partition sgu_top
+
+# CONTINUOUS INTEGRATION
+# Sources and bench at both levels, the partition through global placement, its
+# equivalence with the RTL, the early constraint check of both levels and the
+# floorplan and scan targets of the placed partition.
+.PHONY: ci bench-check early-check floorplan-check
+ci: bench-check place-sgu_partition equivalence-sgu_partition early-check floorplan-check
+	@echo "ci: all steps passed"
+
+bench-check:
+	$(SIGNOFF) run signoff/sgu_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci-sgu_top
+	$(SIGNOFF) run signoff/sgu_partition.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci-sgu_partition
+
+early-check: place-sgu_partition synth-sgu_top
+	$(SIGNOFF) run signoff/sgu_partition.toml -j $(SIGNOFF_JOBS) --early build/sgu_partition/3_3_place_gp.def --out build/signoff/early-sgu_partition
+	$(SIGNOFF) run signoff/sgu_top.toml -j $(SIGNOFF_JOBS) --early build/sgu_top/synth/sgu_top.v --out build/signoff/early-sgu_top
+
+floorplan-check: place-sgu_partition
+	$(PYTHON) scripts/check_floorplan.py --level sgu_partition --def build/sgu_partition/3_3_place_gp.def \
+	  --config flow/sgu_partition/config.mk
+
+# PROTOCOL MODELS AND DEPTH RUNS
+# The throughput runs at the smallest and largest accepted bank queue depth, on a copy
+# of the package in build/ (the bench cannot override parameters).
+.PHONY: depth
+depth:
+	$(PYTHON) scripts/depth_runs.py --depths 4 12 --out build/depth

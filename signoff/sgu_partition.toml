@@ -1,0 +1,43 @@
+include = "signoff/sgu_partition.limits.toml"
+design = "designs/sgu_partition.json"
+
+[files]
+synth = "build/sgu_partition/synth/sgu_partition.v"
+def = "build/sgu_partition/6_final.def"
+gds = "build/sgu_partition/results/asap7/sgu_partition/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/sgu_partition.sdc", "constraints/sgu_partition.scan.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sgu_partition.sdc", "constraints/sgu_partition.scan.sdc"]
+
+# PORT BUDGETS
+# The spine side of every partition pin takes 70% of the cycle. scan_en keeps 70% of the
+# cycle inside the partition for its buffer tree.
+[[timing.port]]
+name = "scan_en"
+input_pct = [0, 30]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*"
+input_pct = [0, 70]
+output_pct = [0, 70]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 3
+
+# MACROS
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
