@@ -29,9 +29,18 @@ early-check: place-sgu_partition synth-sgu_top
 	$(SIGNOFF) run signoff/sgu_partition.toml -j $(SIGNOFF_JOBS) --early build/sgu_partition/3_3_place_gp.def --out build/signoff/early-sgu_partition
 	$(SIGNOFF) run signoff/sgu_top.toml -j $(SIGNOFF_JOBS) --early build/sgu_top/synth/sgu_top.v --out build/signoff/early-sgu_top
 
-floorplan-check: place-sgu_partition
-	$(PYTHON) scripts/check_floorplan.py --level sgu_partition --def build/sgu_partition/3_3_place_gp.def \
+# Keep-outs are judged on the legalized placement, so this step also places in detail. The
+# check must also fail once on a copy of the layout with one signal pin moved west.
+floorplan-check: dplace-sgu_partition
+	$(PYTHON) scripts/check_floorplan.py --level sgu_partition --def build/sgu_partition/3_5_place_dp.def \
 	  --config flow/sgu_partition/config.mk
+	mkdir -p build/floorplan-fault
+	sed -E '0,/\+ FIXED \( [0-9]+ 150 \) N/s//+ FIXED ( 1000 150 ) N/' build/sgu_partition/3_5_place_dp.def \
+	  > build/floorplan-fault/moved_pin.def
+	if $(PYTHON) scripts/check_floorplan.py --level sgu_partition --def build/floorplan-fault/moved_pin.def \
+	  --config flow/sgu_partition/config.mk > build/floorplan-fault/check.log; then \
+	  echo "floorplan check passed a pin on the wrong half"; exit 1; fi
+	grep "FAIL  pin side" build/floorplan-fault/check.log
 
 # PROTOCOL MODELS AND DEPTH RUNS
 # The throughput runs at the smallest and largest accepted bank queue depth, on a copy
