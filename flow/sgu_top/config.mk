@@ -1,0 +1,85 @@
+export DESIGN_NAME = sgu_top
+export DESIGN_NICKNAME = sgu_top
+export PLATFORM = asap7
+export PROJECT_FLOW ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+LEVEL_FLOW = $(PROJECT_FLOW)/sgu_top
+
+# NETLIST AND CONSTRAINTS
+# flow/flow.mk synthesizes with the partition as a black box and writes 1_2_yosys.v and
+# 1_2_yosys.sdc (both SDC files of the level) before the stock flow starts.
+export SDC_FILE = $(FLOW_SDC)
+
+# LIBRARIES
+# The partition's views come from flow/sgu_top/targets.mk: its own abstract, or the placeholder
+# before the partition is laid out. The queue SRAM has one view for both corners.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PARTITION_LEF)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_FAST_LIB)
+
+# FLOORPLAN
+# The die follows from the partition's outline: two partitions and the vertical channel across,
+# two partitions and the spine band up. The band's height comes from the cut count below, so
+# outline.tcl sets DIE_AREA and CORE_AREA before the floorplan is made.
+export PRE_FLOORPLAN_TCL = $(LEVEL_FLOW)/outline.tcl
+export SPINE_CUT_NETS = 2000
+export SPINE_TRACK_SHARE = 0.5
+export SPINE_CHANNEL = 10
+export POST_FLOORPLAN_TCL = $(LEVEL_FLOW)/floorplan.tcl
+export REMOVE_ABC_BUFFERS = 0
+
+# MACROS
+# Partitions at the corners, the queue SRAMs in one row across the middle of the band, each
+# set with its pin edges toward the centre.
+export MACRO_PLACEMENT_TCL = $(LEVEL_FLOW)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_FLOW)/common/check_macros.tcl
+export SRAM_CENTRE_GAP = 12.96
+export SRAM_CHANNEL = 8.64
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_PLACE_HALO = 2.16 1.08
+export POST_TAPCELL_TCL = $(LEVEL_FLOW)/tapcell.tcl
+
+# POWER GRID, PINS AND BUMPS
+export PDN_TCL = $(LEVEL_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(LEVEL_FLOW)/post_pdn.tcl
+export BUMP_PITCH = 50
+export BUMP_PAD = 20
+export BUMPS_FILE = $(WORK_HOME)/bumps.toml
+export PRE_FINAL_REPORT_TCL = $(LEVEL_FLOW)/layer_rc.tcl
+
+# PLACEMENT
+# The band is far from full. A low density spreads the head buffer and issue logic at the
+# centre, where the first global route overflowed most (101 gcell edges at 0.55, 57 at 0.45).
+export PLACE_DENSITY = 0.45
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_FLOW)/global_place.tcl
+export SCAN_CHAINS = clk 40 20 pclk 60 1
+export SCAN_MAX_LENGTH = 1000
+export SCAN_EXCLUDE = u_core_reset.* u_apb_reset.* *_sync.*
+
+# CLOCK TREE
+# The queue SRAM clock pins leave the tree while it is built. Each is then fed by a buffer of its
+# own from the tree net that brings it nearest 60 ps ahead of the registers' mean arrival at the
+# fast corner, so that the SRAMs' 50 ps input hold needs no delay cells on some 1,600 inputs.
+# The partitions stay on the register tree. Timing is repaired after the tree, once the SDC is
+# read again with the tree built, so port budgets count from the registers' mean clock arrival.
+export PRE_CTS_TCL = $(PROJECT_FLOW)/common/macro_clock_detach.tcl
+export POST_CTS_TCL = $(PROJECT_FLOW)/common/post_cts.tcl
+export MACRO_CLOCK_CELLS = fakeram7_*
+export MACRO_CLOCK_PIN = clk
+export MACRO_CLOCK_PORT = clk
+export MACRO_CLOCK_ADVANCE = 60
+export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export MACRO_CLOCK_DELAY = 40
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 6
+
+# ROUTING
+# Top signals up to M7. M8 and M9 carry only the supply mesh.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
