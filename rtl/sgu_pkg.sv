@@ -15,7 +15,7 @@ package sgu_pkg;
   localparam int LANE_IN_SLOT_BITS   = 2;
 
   // QUEUES AND CREDITS
-  localparam int BANK_QUEUE_DEPTH    = 8;   // entries per bank queue, 4 to 12
+  localparam int BANK_QUEUE_DEPTH    = 4;   // entries per bank queue, 4 to 12; 4 brings the total nearest 113,000 cells
   localparam int CREDIT_BITS         = 4;
   localparam int QUEUE_ENTRIES       = 128;
   localparam int RETURN_ENTRIES      = 10;  // eight cover the reserve-to-free loop, two spare for return-side stages

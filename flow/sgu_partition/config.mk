@@ -21,18 +21,18 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# Outline from the first synthesis of the partition at the specification's 56%, counted as
-# placed cells, taps and macros over the core:
-#   synthesized standard cells                        3,779 um2 (23,144 cells)
-#   scan swap, 6,234 flops from DFFHQNx1 to SDFHx1     +454 um2
-#   taps, port buffers and placement repair            +351 um2
-#   placed standard cells                             4,584 um2
+# Outline from the first synthesis of the partition at BANK_QUEUE_DEPTH 4 and the
+# specification's 56%, counted as placed cells, taps and macros over the core:
+#   synthesized standard cells                        2,695 um2 (16,602 cells)
+#   scan swap, 4,506 flops from DFFHQNx1 to SDFHx1     +328 um2
+#   taps, port buffers and placement repair            +351 um2 (as measured at depth 8)
+#   placed standard cells                             3,374 um2
 #   eight SRAMs, 8.36 x 42.0 um each                  2,809 um2
-#   core at 56%: 7,393 / 0.56                        13,202 um2
-# At the plan's 140 : 85 the core is 147.42 x 89.64 um (2,730 sites by 332 rows, 13,215 um2).
-# The die adds 1.08 um at every edge for the pins: 149.58 x 91.80 um.
-export DIE_AREA = 0 0 149.58 91.80
-export CORE_AREA = 1.08 1.08 148.50 90.72
+#   core at 56%: 6,183 / 0.56                        11,041 um2
+# At the plan's 140 : 85 the core is 134.892 x 81.81 um (2,498 sites by 303 rows, 11,036 um2).
+# The die adds 1.08 um at every edge for the pins: 137.052 x 83.97 um.
+export DIE_AREA = 0 0 137.052 83.97
+export CORE_AREA = 1.08 1.08 135.972 82.89
 export POST_FLOORPLAN_TCL = $(LEVEL_FLOW)/floorplan.tcl
 
 # MACROS
