@@ -18,7 +18,7 @@ LEVELS := sgu_partition sgu_top
 # equivalence with the RTL, the early constraint check of both levels and the
 # floorplan and scan targets of the placed partition.
 .PHONY: ci bench-check early-check floorplan-check
-ci: bench-check place-sgu_partition equivalence-sgu_partition early-check floorplan-check
+ci: bench-check depth place-sgu_partition equivalence-sgu_partition early-check floorplan-check
 	@echo "ci: all steps passed"
 
 bench-check:
