@@ -109,12 +109,34 @@ $$($(1)_WORK)/%.png: $$($(1)_WORK)/%.def $(FLOW_DIR)/common/picture.tcl
 	  $(OPENROAD) -exit -no_splash $(FLOW_DIR)/common/picture.tcl > $$(@:.png=.picture.log) 2>&1 \
 	  || (tail -n 20 $$(@:.png=.picture.log); exit 1)
 
+# Block views for the parent: LEF and parasitics from the final layout, then one timing view
+# for each corner, in a session of its own, from the constraints without their driving cells
+$$($(1)_RESULTS)/$(1).lef $$($(1)_RESULTS)/6_final.spef &: $$($(1)_RESULTS)/6_final.odb $(FLOW_DIR)/common/abstract.tcl
+	env VIEW=layout LIB_FILES="$$(call asap7_libs,SS) $$($(1)_SRAM_LIBS)" ODB_FILE=$$< \
+	  LEF_FILE=$$($(1)_RESULTS)/$(1).lef SPEF_FILE=$$($(1)_RESULTS)/6_final.spef \
+	  RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
+	  $(PNR_CMD) $(FLOW_DIR)/common/abstract.tcl > $$($(1)_LOGS)/7_abstract_layout.log 2>&1 \
+	  || (tail -n 20 $$($(1)_LOGS)/7_abstract_layout.log; exit 1)
+
+$$($(1)_RESULTS)/$(1)_abstract.sdc: $$($(1)_SDC)
+	cat $$^ | grep -v '^ *set_driving_cell' > $$@
+
+$$($(1)_RESULTS)/$(1)_slow.lib: ASAP7_CORNER = SS
+$$($(1)_RESULTS)/$(1)_fast.lib: ASAP7_CORNER = FF
+$$($(1)_RESULTS)/$(1)_%.lib: $$($(1)_RESULTS)/6_final.odb $$($(1)_RESULTS)/6_final.spef \
+    $$($(1)_RESULTS)/$(1)_abstract.sdc $(FLOW_DIR)/common/abstract.tcl
+	env VIEW=$$* LIB_FILES="$$(call asap7_libs,$$(ASAP7_CORNER)) $$($(1)_SRAM_LIBS)" ODB_FILE=$$< \
+	  SPEF_FILE=$$($(1)_RESULTS)/6_final.spef ABSTRACT_SDC=$$($(1)_RESULTS)/$(1)_abstract.sdc \
+	  TIMING_FILE=$$@ $(PNR_CMD) $(FLOW_DIR)/common/abstract.tcl > $$($(1)_LOGS)/7_abstract_$$*.log 2>&1 \
+	  || (tail -n 20 $$($(1)_LOGS)/7_abstract_$$*.log; exit 1)
+	grep -A1 "^worst slack" $$($(1)_LOGS)/7_abstract_$$*.log || true
+
 # A script of one's own in the level's flow settings: make run-LEVEL SCRIPT=file.tcl
 run-$(1):
 	$$($(1)_ORFS) run RUN_SCRIPT=$$(abspath $$(SCRIPT))
 
 .PRECIOUS: $$($(1)_WORK)/%.def
-.PHONY: run-$(1) synth-$(1) floorplan-$(1) place-$(1) dplace-$(1) cts-$(1) grt-$(1) route-$(1) finish-$(1) equivalence-$(1) clean-$(1)
+.PHONY: run-$(1) synth-$(1) floorplan-$(1) place-$(1) dplace-$(1) cts-$(1) grt-$(1) route-$(1) finish-$(1) abstract-$(1) equivalence-$(1) clean-$(1)
 synth-$(1): $$($(1)_RESULTS)/1_synth.odb
 floorplan-$(1): $$($(1)_RESULTS)/2_floorplan.odb
 place-$(1): $$($(1)_WORK)/3_3_place_gp.def $$($(1)_WORK)/3_3_place_gp.png
@@ -122,7 +144,8 @@ dplace-$(1): $$($(1)_WORK)/3_5_place_dp.def $$($(1)_WORK)/3_5_place_dp.png
 cts-$(1): $$($(1)_WORK)/4_cts.def
 grt-$(1): $$($(1)_RESULTS)/5_1_grt.odb
 route-$(1): $$($(1)_WORK)/5_route.def
-finish-$(1): $$($(1)_WORK)/6_final.def
+finish-$(1): $$($(1)_WORK)/6_final.def $$($(1)_WORK)/6_final.png
+abstract-$(1): $$($(1)_RESULTS)/$(1).lef $$($(1)_RESULTS)/$(1)_slow.lib $$($(1)_RESULTS)/$(1)_fast.lib
 
 # Equivalence of the last placed netlist with the RTL, scan held off
 equivalence-$(1): $$($(1)_WORK)/3_3_place_gp.def

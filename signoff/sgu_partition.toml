@@ -35,6 +35,11 @@ load_ff = 3
 name = "fakeram7_256x32"
 model = ["rtl/macros/fakeram7_256x32.sv"]
 
+# The partition is tested where it stands, in the top's bench, which also holds the queue SRAMs.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

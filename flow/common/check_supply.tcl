@@ -26,13 +26,32 @@ set supplies [lmap net [$block getNets] {if {[$net getSigType] in {POWER GROUND}
 if {![llength $supplies]} {
   utl::error FLW 933 "the design has no supply net"
 }
-# The grid's shapes reach cell pins only once the cells stand in rows. After global placement
-# the hook sets supply_pins_only, and the grid itself was checked at the floorplan.
-if {![info exists supply_pins_only] || !$supply_pins_only} {
-  foreach supply $supplies {
-    if {[catch {check_power_grid -net $supply} message]} {
-      utl::error FLW 934 "power grid of $supply: $message"
-    }
+# The rails reach a cell's supply pins only once it stands in a row. Until every cell does, as
+# after global placement, the grid's own shapes are checked (-floorplanning) and the pins' nets
+# above stand in for the rest.
+set row_levels {}
+foreach row [$block getRows] {
+  dict set row_levels [lindex [$row getOrigin] 1] 1
+}
+set off_rows 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
   }
+  if {![$inst isPlaced] || ![dict exists $row_levels [lindex [$inst getLocation] 1]]} {
+    incr off_rows
+  }
+}
+set grid_options {}
+if {$off_rows} {
+  set grid_options -floorplanning
+}
+foreach supply $supplies {
+  if {[catch {check_power_grid -net $supply {*}$grid_options} message]} {
+    utl::error FLW 934 "power grid of $supply: $message"
+  }
+}
+if {$off_rows} {
+  utl::info FLW 936 "supplies: grid shapes checked alone, $off_rows cells stand in no row yet"
 }
 utl::info FLW 935 "supplies: [join $supplies {, }] connected to every pin"

@@ -18,7 +18,8 @@ set buffer_master [$db findMaster $::env(MACRO_CLOCK_BUFFER)]
 set registers [mean_clock_arrival $::env(MACRO_CLOCK_PORT) fast]
 
 # Tree nets: those reached from the clock port through buffers and inverters alone, so that no
-# macro hangs behind a clock gate.
+# macro hangs behind a clock gate. The port's own net is no tap, because a buffer hung there
+# loads the root buffer's input and delays the whole tree, so the lead it seemed to give is lost.
 set port_net [[$block findBTerm $::env(MACRO_CLOCK_PORT)] getNet]
 set tree [list $port_net]
 set taps {}
@@ -37,13 +38,9 @@ for {set i 0} {$i < [llength $tree]} {incr i} {
     }
   }
   if {$net eq $port_net} {
-    set driver [get_ports $::env(MACRO_CLOCK_PORT)]
-    set box [[$block findBTerm $::env(MACRO_CLOCK_PORT)] getBBox]
-    set location [list [$box xMin] [$box yMin]]
-  } else {
-    set driver [get_pins $driver]
+    continue
   }
-  set arrival [fast_rise_arrival $driver]
+  set arrival [fast_rise_arrival [get_pins $driver]]
   if {$arrival ne ""} {
     lappend taps [list $net $arrival {*}$location]
   }
@@ -109,6 +106,7 @@ if {$moved} {
   estimate_parasitics -placement
 }
 
+set registers [mean_clock_arrival $::env(MACRO_CLOCK_PORT) fast]
 foreach pair $::detached_clock_pins {
   set macro [lindex $pair 0]
   set arrival [fast_rise_arrival [get_pins $macro/$::env(MACRO_CLOCK_PIN)]]

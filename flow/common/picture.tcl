@@ -1,20 +1,20 @@
 # PICTURE
-# The layout tool draws nothing, so OpenROAD draws the DEF: cells and macros, without the grid.
+# The layout tool draws nothing, so OpenROAD draws the DEF: standard cells and macros, without
+# fill, wires or the grid. Below about one pixel per row the viewer leaves standard cells out,
+# so the detailed view is forced on, which keeps a small picture of a large die readable.
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
 read_def $::env(DEF_FILE)
 
-set view {
-  gui::fit
-  gui::set_display_controls "*" visible false
-  gui::set_display_controls "Instances/*" visible true
-  gui::set_display_controls "Instances/Physical/*" visible false
-  gui::set_display_controls "Layers/M1" visible true
-  gui::set_display_controls "Nets/Signal" visible true
-  gui::set_display_controls "Nets/Clock" visible true
-  gui::set_display_controls "Misc/Instances/Names" visible true
-  gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -width 1200 $::env(IMAGE_FILE)
+set width 560
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set width $::env(IMAGE_WIDTH)
 }
-gui::show $view false
+save_image -width $width \
+  -display_option {* false} \
+  -display_option {Instances/* true} \
+  -display_option {Instances/Physical/* false} \
+  -display_option {{Misc/Detailed view} true} \
+  -display_option {{Misc/Scale bar} true} \
+  $::env(IMAGE_FILE)

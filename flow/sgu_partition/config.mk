@@ -66,6 +66,8 @@ export SCAN_MAX_LENGTH = 1000
 # Timing is repaired after the tree by the hook, once the SDC is read again with the tree built,
 # so port budgets count from the registers' mean clock arrival. Hold keeps 6 ps in hand for flat
 # timing across the hierarchy.
+# The tree takes LVT buffers, like the flops. The builder's own pick was RVT.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export PRE_CTS_TCL = $(PROJECT_FLOW)/common/macro_clock_detach.tcl
 export POST_CTS_TCL = $(PROJECT_FLOW)/common/post_cts.tcl
 export MACRO_CLOCK_CELLS = fakeram7_*
