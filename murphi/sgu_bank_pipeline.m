@@ -3,7 +3,7 @@ const
   ROWS: 2;
   QUEUE_DEPTH: 2;
   REQUESTS: 4;
-  RESULT_ENTRIES: 3;          -- results held for the slot return arbiter
+  RESULT_ENTRIES: 2;          -- results held for the slot return arbiter
   MAX_VALUE: 3;               -- data wraps modulo 4
   PREVIOUS_PENDING: true;     -- false removes the previous-pending register
 
@@ -220,6 +220,7 @@ var
   match: boolean;
   needs_read: boolean;
   blocked_by_room: boolean;
+  granted: boolean;
   enter: boolean;
   read_value: value_t;
   read: boolean;
@@ -267,7 +268,9 @@ begin
 
   -- RESULT ENTRIES AND RETURN GRANT
   held := result_count;
+  granted := false;
   if take & result_count > 0 then
+    granted := true;
     deliver(results[0]);
     for i: result_index_t do
       if i < result_count - 1 then
@@ -277,6 +280,7 @@ begin
     undefine results[result_count - 1];
     result_count := result_count - 1;
   elsif take & out_valid then
+    granted := true;
     deliver(out);
     out_valid := false;
   end;
@@ -302,12 +306,12 @@ begin
     end;
     needs_read := cand.op != SCATTER & !match;
 
-    -- Room counts the held results and the gathers in S1 and S2 from
-    -- registers alone, so the slot return grant stays off the SRAM enable path.
-    -- Three entries let a bank that is never held back take a gather per cycle.
+    -- Room counts the held results and the gathers in S1 and S2, less the
+    -- result that the slot return arbiter takes in this cycle. Two entries
+    -- then let a bank that is never held back take a gather per cycle.
     gathers_in_flight := ((s1.valid & s1.req.op = GATHER) ? 1 : 0)
                        + ((s2.valid & s2.req.op = GATHER) ? 1 : 0);
-    blocked_by_room := cand.op = GATHER & held + gathers_in_flight >= RESULT_ENTRIES;
+    blocked_by_room := cand.op = GATHER & !granted & held + gathers_in_flight >= RESULT_ENTRIES;
     assert !blocked_by_room | result_count > 0 "gather waits for result room without back-pressure";
 
     enter := !(needs_read & busy) & !blocked_by_room;
