@@ -108,7 +108,9 @@ module sgu_bank
   assign select[1] = !candidate_scatter && !match_read && match_data;
   assign select[2] = needs_read;
 
-  // Gathers in the read and data stages and in the result buffer never exceed its two entries.
+  // A gather enters only if the gathers in the read and data stages and in the result buffer,
+  // less one taken now, leave it a place. The two-entry buffer then never overflows, whatever
+  // the return select does, and back-to-back gathers still enter every cycle.
   assign results_full = result_valid[1]
                       || (result_valid[0] && (read_gather || data_gather))
                       || (read_gather && data_gather);
@@ -116,6 +118,8 @@ module sgu_bank
   assign enter        = candidate_valid && !(needs_read && pending_valid) && result_room;
   assign stall        = candidate_valid && !enter;
 
+  // The credit register equals read_valid. It is kept apart so that the wire to the partition
+  // pin does not load the issue compare, which read_valid feeds.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       credit_return <= 1'b0;

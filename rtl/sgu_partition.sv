@@ -73,7 +73,7 @@ module sgu_partition
     end
   end
 
-  // BANKS_PER_PARTITION
+  // BANKS
   logic [BANKS_PER_PARTITION-1:0]                   response_valid;
   logic [BANKS_PER_PARTITION*2-1:0]                 response_slot;
   logic [BANKS_PER_PARTITION*DATA_BITS-1:0]         response_data;

@@ -16,11 +16,11 @@ module sgu_response_arbiter
   output logic [SLOTS*TAG_BITS-1:0]                        slot_rsp_tag
 );
 
-  logic [BANKS_PER_PARTITION-1:0]                   request [SLOTS];
-  logic [BANKS_PER_PARTITION-1:0]                   eligible [SLOTS];
-  logic [BANKS_PER_PARTITION-1:0]                   grant [SLOTS];
-  logic [BANKS_PER_PARTITION-1:0]                   priority_mask [SLOTS];   // banks after the last winner
-  logic [BANKS_PER_PARTITION-1:0]                   next_mask [SLOTS];
+  logic [BANKS_PER_PARTITION-1:0]     request [SLOTS];
+  logic [BANKS_PER_PARTITION-1:0]     eligible [SLOTS];
+  logic [BANKS_PER_PARTITION-1:0]     grant [SLOTS];
+  logic [BANKS_PER_PARTITION-1:1]     priority_mask [SLOTS];   // banks after the last winner
+  logic [BANKS_PER_PARTITION-1:1]     next_mask [SLOTS];
   logic [SLOTS*DATA_BITS-1:0]         selected_data;
   logic [SLOTS*LANE_IN_SLOT_BITS-1:0] selected_lane;
   logic [SLOTS*TAG_BITS-1:0]          selected_tag;
@@ -36,15 +36,17 @@ module sgu_response_arbiter
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      logic granted;
-      eligible[s] = (|(request[s] & priority_mask[s])) ? request[s] & priority_mask[s] : request[s];
+      logic [BANKS_PER_PARTITION-1:0] masked;
+      logic                           granted;
+      masked = request[s] & {priority_mask[s], 1'b0};
+      eligible[s] = (|masked) ? masked : request[s];
       granted = 1'b0;
       for (int b = 0; b < BANKS_PER_PARTITION; b++) begin
         grant[s][b] = eligible[s][b] && !granted;
         granted = granted || eligible[s][b];
       end
-      next_mask[s][0] = 1'b0;
-      for (int b = 1; b < BANKS_PER_PARTITION; b++) begin
+      next_mask[s][1] = grant[s][0];
+      for (int b = 2; b < BANKS_PER_PARTITION; b++) begin
         next_mask[s][b] = next_mask[s][b-1] || grant[s][b-1];
       end
     end
