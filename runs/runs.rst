@@ -1,0 +1,64 @@
+Runs
+====
+
+One row a run that decided something. Slack is setup at the slow corner (SS, 0.63 V, 100 C) and
+hold at the fast corner, in the ``func`` mode, from the run's own report; the record named in the
+first column gives the lines it comes from. Area is the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow (gcell edges)
+     - DRC
+     - Area (um2)
+   * - r01 first synthesis
+     - both
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not placed
+   * - p01 run 1 (depth 8)
+     - partition
+     - GDS, sign-off
+     - +19.1
+     - 0
+     - +8.1
+     - 0 after detailed route
+     - 0
+     - 13,731 (149.58 x 91.80)
+   * - p01 run 2 (depth 4)
+     - partition
+     - GDS, sign-off
+     - +16.9
+     - 0
+     - +4.7
+     - 4 at global route, 0 after detailed route
+     - 0
+     - 11,508 (137.05 x 83.97)
+   * - t00 placeholder abstract, placement
+     - top
+     - detailed placement
+     - -7.0 (ideal clocks)
+     - -7.0
+     - not timed
+     - 57 at a trial global route
+     - not run
+     - 98,978 (309.10 x 320.22)
+   * - t00 placeholder abstract, clock tree
+     - top
+     - clock tree, global route
+     - 0
+     - 0
+     - +6.3
+     - 71
+     - not run
+     - 98,978 (309.10 x 320.22)
