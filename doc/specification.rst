@@ -42,20 +42,23 @@ four times, and the top holds everything else.
      - Module
      - Instances
      - Planned cells
+     - First synthesis (run r01)
    * - partition
      - ``sgu_partition``
      - ``u_partition0`` to ``u_partition3``
      - 24,000 each
+     - 16,602 each at ``BANK_QUEUE_DEPTH`` 4
    * - top
      - ``sgu_top``
      - one
      - 17,000 of its own
+     - 47,469 of its own
 
-The planned total is 4 x 24,000 + 17,000 = 113,000 cells, with 38 SRAM
-macros. The top's registers alone come to about 12,000, so its first
-synthesis is expected above the plan. The first synthesis of each level sets
-the split between the levels, and ``BANK_QUEUE_DEPTH`` then sets the total
-(section Sizing parameter).
+The plan's total was 4 x 24,000 + 17,000 = 113,000 cells, with 38 SRAM
+macros. The first synthesis moved the split: the top is about 47,500 cells,
+because its registers alone are 13,661 (the return buffer, the queue's head
+buffers and the port registers), and the partition is about 16,600 at the
+chosen depth. The synthesized total is 113,877 (section Sizing parameter).
 
 The shared sizes and opcodes are in the package ``sgu_pkg``. The partition is
 instantiated without parameter overrides, so both levels read the same
@@ -382,9 +385,11 @@ in H takes the entry, and the entry is freed when its vector is loaded into
 the ``ret_data`` register at the end of H+7, so the decision in H+8 can take
 it again. At one gather per cycle the gathers decided in H to H+7 all hold an
 entry, so a latency of L cycles from the head to ``ret_valid`` needs L
-entries. We provide 12 (``RETURN_ENTRIES``), enough for the planned latency of
-8 and for any return-side stages added up to the latency limit of 12,
-without resizing. The tag is 4 bits.
+entries. We provide 10 (``RETURN_ENTRIES``), enough for the planned latency of
+8 and for two return-side stages if the layout needs them. We first planned
+12, which covered stages up to the latency limit of 12, but each entry costs
+about 2,700 cells at the top (run r01), so the two that no planned stage needs
+were dropped. The tag is 4 bits.
 
 Entries are reserved at issue, so the partitions never see back-pressure.
 When ``ret_ready`` is held low the buffer fills and gathers wait at the head.
@@ -822,6 +827,13 @@ value that brings the placed cell count of the whole design (four partitions
 and the top) nearest 113,000. Each entry adds 51 flip-flops per bank, with
 their write enables and a wider read multiplexer, so the count per entry is
 taken from the first synthesis. The value is never raised to pad the count.
+
+The first synthesis (run r01) gave 16,602, 23,144 and 29,361 cells per
+partition at depths 4, 8 and 12, and 47,469 for the top at any depth, so the
+synthesized totals are 113,877, 140,045 and 164,913. We set
+``BANK_QUEUE_DEPTH`` to 4. The credit loop is four cycles, so depth 4 still
+sustains one request per bank per cycle, and the throughput runs pass at 4 and
+12 (``make depth``).
 
 Verification plan
 =================
