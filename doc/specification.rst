@@ -801,7 +801,7 @@ The figures hold without slot or bank conflicts and at any
 * Gather, one vector per cycle. The head issues all 16 lanes of a
   conflict-free vector in one cycle, the queue gives out one vector per cycle,
   each bank takes one read per cycle and each slot returns one result per
-  cycle. The return buffer of 12 entries covers the 8-cycle reserve-to-free
+  cycle. The return buffer of 10 entries covers the 8-cycle reserve-to-free
   loop.
 * Scatter-add, two cycles per vector when every vector updates new words in
   the same 16 banks. Each new word needs the bank's port twice.
