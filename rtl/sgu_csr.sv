@@ -59,8 +59,10 @@ module sgu_csr
   );
 
   // HANDSHAKE AND CONFIGURATION
-  // Address, data and direction are stable while the synchronized request is high.
-  assign perform = request_sync & !access_ack;
+  // Address, data and direction are stable while the synchronized request is high. Nothing is
+  // performed in reset, because the acknowledge is held low there and a snapshot that the APB
+  // side has already been told of would otherwise be overwritten with reset values.
+  assign perform = rst_n & request_sync & !access_ack;
   assign clear_counters = perform & access_write & (access_index == 4'(INDEX_CTRL)) & access_wdata[2];
 
   always_ff @(posedge clk) begin
