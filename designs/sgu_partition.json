@@ -39,10 +39,23 @@
       "tb/sgu_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=power_virus"
+      "+test=power_virus",
+      "+test=throughput +seed=1",
+      "+test=latency +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=apb +seed=4",
+      "+test=ordering +seed=5",
+      "+test=reset_core +seed=6",
+      "+test=reset_apb +seed=7",
+      "+test=reset_both +seed=8",
+      "+test=random +seed=9",
+      "+test=random +seed=10",
+      "+test=trace"
     ],
     "instance": "dut.u_partition0"
   },
