@@ -10,6 +10,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/sgu_top/targets.mk
 include murphi/model.mk
+include tools/checks.mk
 
 LEVELS := sgu_partition sgu_top
 
@@ -55,3 +56,32 @@ depth:
 	@echo "depth 2, below the credit loop, must fail:"
 	if SIM_CMD="$(SIM_CMD)" $(PYTHON) scripts/depth_runs.py --depths 2 --out build/depth --files build/depth/files.txt; then \
 	  echo "depth runs passed at depth 2"; exit 1; fi
+
+# SIGN-OFF
+# Every level from the checkout to GDS, the sign-off command at each level and the project's
+# own checks. Every step runs even when an earlier one fails, and the summary lists the failures.
+SIGNOFF_STEPS = \
+  "partition layout|$(MAKE) finish-sgu_partition abstract-sgu_partition" \
+  "partition sign-off|$(SIGNOFF) run signoff/sgu_partition.toml -j $(SIGNOFF_JOBS)" \
+  "top layout|$(MAKE) finish-sgu_top SGU_PARTITION_VIEWS=layout" \
+  "top sign-off|$(SIGNOFF) run signoff/sgu_top.toml -j $(SIGNOFF_JOBS)" \
+  "scan shift|$(MAKE) scan-shift-sgu_partition scan-shift-sgu_top" \
+  "four-state reset|$(MAKE) four-state-sgu_partition four-state-sgu_top" \
+  "flat timing|$(MAKE) flat-timing-sgu_partition flat-timing" \
+  "port-register skew|$(MAKE) port-skew-sgu_partition port-skew-sgu_top" \
+  "own check faults|$(MAKE) check-faults" \
+  "cells, macros and SLVT|$(PYTHON) scripts/hierarchy_totals.py --partition build/sgu_partition/6_final.def --top build/sgu_top/6_final.def --report build/hierarchy_totals.txt" \
+  "partition floorplan|$(PYTHON) scripts/check_floorplan.py --level sgu_partition --def build/sgu_partition/6_final.def --config flow/sgu_partition/config.mk" \
+  "top floorplan|$(PYTHON) scripts/check_floorplan.py --level sgu_top --def build/sgu_top/6_final.def --config flow/sgu_top/config.mk --lef build/sgu_partition/results/asap7/sgu_partition/base/sgu_partition.lef" \
+  "depth runs|$(MAKE) depth"
+
+.PHONY: signoff
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  name="$${step%%|*}"; command="$${step#*|}"; \
+	  echo "== $$name: $$command"; \
+	  if ! bash -c "$$command"; then failed="$$failed\n  $$name"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo -e "make signoff: failed steps:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
