@@ -320,8 +320,18 @@ module sgu_bank
   end
 
   // CHECKS
+  // The checks start at the first reset, because a simulation may begin from a random state that
+  // only a reset makes consistent. The flag drives no logic, so synthesis leaves it out.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_armed) begin
       assert (!(result_valid[1] && data_gather && !response_taken));
       assert (!response_taken || response_valid);
       assert (!(data_valid && data_select[0]) || (pending_valid && pending_row == data_row));

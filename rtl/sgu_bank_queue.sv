@@ -122,9 +122,19 @@ module sgu_bank_queue
   end
 
   // CHECKS
+  // The checks start at the first reset, because a simulation may begin from a random state that
+  // only a reset makes consistent. The flag drives no logic, so synthesis leaves it out.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Credits bound the requests in flight to the depth, so a push never meets a full queue.
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_armed) begin
       assert (!(|(write_enable & entry_valid)));
       assert (!pop || head_valid);
     end

@@ -386,13 +386,23 @@ module sgu_issue
   end
 
   // CHECKS
-  for (genvar part = 0; part < PARTITIONS; part++) begin : g_check
-    for (genvar bank = 0; bank < BANKS_PER_PARTITION; bank++) begin : g_bank
-      assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit_count[part][bank] <= CREDIT_RESET);
-      assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot(issued_exactly[part][bank]));
+  // The checks start at the first reset, because a simulation may begin from a random state that
+  // only a reset makes consistent. The flag drives no logic, so synthesis leaves it out.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
     end
   end
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) entries_used <= ENTRY_LIMIT);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_advance == (issue_enable && (head_pending & ~issued_pending) == '0));
+
+  for (genvar part = 0; part < PARTITIONS; part++) begin : g_check
+    for (genvar bank = 0; bank < BANKS_PER_PARTITION; bank++) begin : g_bank
+      assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) credit_count[part][bank] <= CREDIT_RESET);
+      assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) $onehot(issued_exactly[part][bank]));
+    end
+  end
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) entries_used <= ENTRY_LIMIT);
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) head_advance == (issue_enable && (head_pending & ~issued_pending) == '0));
 
 endmodule

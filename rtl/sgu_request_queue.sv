@@ -340,17 +340,27 @@ module sgu_request_queue
   end
 
   // CHECKS
-  for (genvar set = 0; set < 2; set++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) buffer_count[set] <= 2'd2);
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (write_pointer[set] - read_pointer[set]) <= 7'(QUEUE_ENTRIES / 2));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(buffer_load[set] && buffer_count[set] == 2'd2));
+  // The checks start at the first reset, because a simulation may begin from a random state that
+  // only a reset makes consistent. The flag drives no logic, so synthesis leaves it out.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
   end
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) data_select == head_select);
+
+  for (genvar set = 0; set < 2; set++) begin : g_check
+    assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) buffer_count[set] <= 2'd2);
+    assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) (write_pointer[set] - read_pointer[set]) <= 7'(QUEUE_ENTRIES / 2));
+    assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !(buffer_load[set] && buffer_count[set] == 2'd2));
+  end
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) data_select == head_select);
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_check_slot
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) group_select[slot] == head_select);
+    assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) group_select[slot] == head_select);
   end
   for (genvar lane = 0; lane < LANES; lane++) begin : g_check_lane
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(head_pending[lane*PARTITIONS +: PARTITIONS]));
+    assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) $onehot0(head_pending[lane*PARTITIONS +: PARTITIONS]));
   end
 
 endmodule

@@ -178,10 +178,20 @@ module sgu_return
   end
 
   // CHECKS
+  // The checks start at the first reset, because a simulation may begin from a random state that
+  // only a reset makes consistent. The flag drives no logic, so synthesis leaves it out.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   for (genvar entry = 0; entry < RETURN_ENTRIES; entry++) begin : g_check
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-      assert property (@(posedge clk) disable iff (rst_n !== 1'b1) write_hit[entry][lane] |-> (allocated[entry] && !lane_done[entry][lane]));
-      assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(write_select[entry][lane]));
+      assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) write_hit[entry][lane] |-> (allocated[entry] && !lane_done[entry][lane]));
+      assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) $onehot0(write_select[entry][lane]));
     end
   end
 
