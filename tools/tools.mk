@@ -16,6 +16,10 @@ SYNTH_CMD = $(GATESYN) $(TOOLS_DIR)/synth.tcl
 PNR_EXE = $(LAYPNR)
 PNR_CMD = $(LAYPNR) -exit -no_splash -threads $(THREADS)
 
+# The tree builder's own option that bounds clock skew. Its value is a flow setting, in the
+# level's config.mk.
+PNR_CTS_SKEW_OPTION = -max_skew
+
 # SIMULATION
 SIM_CMD = $(POPPY) sim
 VERILATE_CMD = $(POPPY) verilate
