@@ -50,7 +50,7 @@ $(1)_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$$($(1)_WORK) \
   PROJECT_FLOW=$(FLOW_DIR) FLOW_SDC=$$($(1)_RESULTS)/1_2_yosys.sdc \
   SYNTH_NETLIST_FILES=$$($(1)_WORK)/synth/$(1).v \
-  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(ASAP7_DONT_USE)' $(ORFS_ARGS)
+  OPENROAD_EXE=$(PNR_EXE) PNR_CTS_SKEW_OPTION='$(PNR_CTS_SKEW_OPTION)' NUM_CORES=$(THREADS) DONT_USE_CELLS='$(ASAP7_DONT_USE)' $(ORFS_ARGS)
 
 # Synthesis
 $$($(1)_WORK)/synth/$(1).v: $$($(1)_RTL) $$($(1)_SDC) $(TOOLS_DIR)/synth.tcl

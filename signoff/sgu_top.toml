@@ -23,6 +23,14 @@ modes = ["shift"]
 input_pct = [0, 40]
 output_pct = [0, 40]
 
+# In func the scan ports carry no data, and the scan constraints give them half of their own
+# clock's period outside, as in shift.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
@@ -41,7 +49,10 @@ model = ["rtl/macros/fakeram7_256x32.sv"]
 name = "sgu_partition"
 lef = "build/sgu_partition/results/asap7/sgu_partition/base/sgu_partition.lef"
 gds = "build/sgu_partition/results/asap7/sgu_partition/base/6_final.gds"
-lib = { slow = "build/sgu_partition/results/asap7/sgu_partition/base/sgu_partition_slow.lib", fast = "build/sgu_partition/results/asap7/sgu_partition/base/sgu_partition_fast.lib" }
+# The partition's run writes the slow and fast views. The typical view, which sign-off needs for
+# clock slew and power, is written by the top's flow from the same layout (make
+# partition-typical-sgu_top).
+lib = { slow = "build/sgu_partition/results/asap7/sgu_partition/base/sgu_partition_slow.lib", fast = "build/sgu_partition/results/asap7/sgu_partition/base/sgu_partition_fast.lib", typical = "build/sgu_top/partition_views/sgu_partition_typical.lib" }
 
 # SCAN
 [[inserted]]

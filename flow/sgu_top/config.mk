@@ -17,6 +17,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PARTITION_LEF)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+# The partition's layout comes from its own run. The queue SRAM has none in the kit.
+export ADDITIONAL_GDS = $(PARTITION_GDS)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_FAST_LIB)
 
@@ -63,13 +65,20 @@ export SCAN_MAX_LENGTH = 1000
 export SCAN_EXCLUDE = u_core_reset.* u_apb_reset.* *_sync.*
 
 # CLOCK TREE
-# The queue SRAM clock pins leave the tree while it is built. Each is then fed by a buffer of its
-# own from the tree net that brings it nearest 60 ps ahead of the registers' mean arrival at the
+# The tree is built of LVT buffers, like the flops. Unbounded, the tree builder spent 131 ps of
+# skew on setup, and every scan hop between far leaves then needed hold cells: 50 ps bounds it.
+# The partitions stay on the register tree, which starts their clock pins early by their own
+# insertion delay (from their timing views).
+# The queue SRAM clock pins leave the tree while it is built. Each then gets a buffer of its own,
+# fed from the tree net that brings it nearest 60 ps ahead of the registers' mean arrival at the
 # fast corner, so that the SRAMs' 50 ps input hold needs no delay cells on some 1,600 inputs.
-# The partitions stay on the register tree. Timing is repaired after the tree, once the SDC is
-# read again with the tree built, so port budgets count from the registers' mean clock arrival.
+# Timing is repaired after the tree, once the SDC is read again with the tree built, so port
+# budgets count from the registers' mean clock arrival.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(PNR_CTS_SKEW_OPTION) 50 \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_L
 export PRE_CTS_TCL = $(PROJECT_FLOW)/common/macro_clock_detach.tcl
-export POST_CTS_TCL = $(PROJECT_FLOW)/common/post_cts.tcl
+export POST_CTS_TCL = $(LEVEL_FLOW)/post_cts.tcl
 export MACRO_CLOCK_CELLS = fakeram7_*
 export MACRO_CLOCK_PIN = clk
 export MACRO_CLOCK_PORT = clk
@@ -83,3 +92,9 @@ export HOLD_SLACK_MARGIN = 6
 # Top signals up to M7. M8 and M9 carry only the supply mesh.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Repair after global routing once rerouted the die from scratch, when the incremental route
+# found it crowded, and that route overflowed at the band's centre. Setup and hold are repaired
+# after the tree instead. Hold repair on global-route parasitics alone added 5,958 buffers for
+# misses that extraction after routing did not show (15 endpoints, worst -5 ps).
+export SKIP_INCREMENTAL_REPAIR = 1

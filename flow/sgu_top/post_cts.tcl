@@ -1,0 +1,24 @@
+# CONSTRAINTS AFTER THE TREE
+# Port delays count from the registers' mean clock arrival once the tree is built, so the
+# constraints are read again before timing is repaired.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# SCAN ORDER
+source $::env(PROJECT_FLOW)/common/scan_reorder.tcl
+
+# QUEUE SRAM CLOCKS
+source $::env(PROJECT_FLOW)/sgu_top/macro_clock_advance.tcl
+
+# REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# SUPPLIES
+global_connect
+source $::env(PROJECT_FLOW)/common/check_supply.tcl
