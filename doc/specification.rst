@@ -575,9 +575,13 @@ utilization, counting standard cells, taps and macros over the core::
     macro area   = 8 x 8.36 um x 42.0 um = 2,809 um2
 
 The aspect ratio stays at about 140 : 85, with the long edge east-west. The
-plan's first estimate is 11,600 um2 (about 140 x 85 um), which holds 24,000
-cells at an average of about 0.15 um2. This average is an assumption until the
-first synthesis.
+plan's first estimate was 11,600 um2 (about 140 x 85 um). At
+``BANK_QUEUE_DEPTH`` 4 the first synthesis (run r01) gives 2,695 um2 of
+standard cells. With the scan swap (328 um2) and taps, port buffers and
+repair (351 um2, as measured at depth 8) the placed cells come to 3,374 um2,
+and the core at 56% to (3,374 + 2,809) / 0.56 = 11,041 um2. The core is
+134.89 x 81.81 um and the die, with 1.08 um for the pins at every edge,
+137.05 x 83.97 um. Run p01 placed it at 55.9%.
 
 The partition has 400 pins (225 inputs, 175 outputs). At one pin per two M5
 tracks (96 nm) they take 38 um of the 70 um half-edge.
@@ -598,8 +602,12 @@ columns. We read "channel" as the gap between a partition and its neighbour
   return registers at the partition pins,
 * south-centre: the APB block, reached through the southern vertical channel.
 
-The six queue macros face their pin edges west, toward the logic that writes
-them (R0, or MX in the band's south half).
+The six queue macros stand in one row across the middle of the band, the
+even set in the west half and the odd set in the east half, with their pin
+edges toward the centre (even set MY, odd set R0). The queue input register
+and both head buffers sit at the centre beside the issue logic, so each set's
+write and read buses start and end there. Facing the pins west would add the
+width of a set to each of some 1,500 read and write wires.
 
 The band's height comes from a cut count. Only M4 and M6 run east-west for
 signals, since M2 serves the cells and M8 and M9 carry power. A north-south
@@ -624,15 +632,18 @@ odd set (739 bits), the even set's read entry (739) and the return data
        um)
      - (4,000 + 46.8 x 20.8) / 36.5 = 136 um
 
-We plan 130 um. At half use it gives 2,370 tracks where the cut is clear of
-the macros. Where the cut crosses a queue macro it needs 53% of the tracks.
-The first global route of the top confirms the height.
+We take the cut through a queue macro, rounded to whole rows: 136.62 um (506
+rows). The plan's 130 um would need 53% of the tracks there. The first global
+route of the top (run t01) left 73 gcell edges one track over, which the
+detailed router cleared.
 
 Die
 ---
 
-The die is 2 x 140 + 10 = 290 um wide and 2 x 85 + 130 = 300 um high, about
-0.087 mm2, until the partition outline is fixed.
+The die is 2 x 137.052 + 9.936 = 284.04 um wide and 2 x 83.97 + 136.62 =
+304.56 um high, 0.0865 mm2. The vertical channel is 9.936 um, so that the die
+is a whole number of sites and the mirrored partitions' M5 pins land on the
+top's tracks.
 
 .. list-table::
    :header-rows: 1

@@ -263,58 +263,74 @@ def check_top(design, sizes, settings, failures):
         failures.check(0 < channel <= 10.0, f"channel between the partition columns {channel:.2f} um (at most 10)")
     queues = sorted(n for n in macros if n.startswith("u_request_queue") or "u_queue_" in n)
     failures.check(len(queues) == 6, f"macros: six queue SRAMs found ({len(queues)})")
+    # Both sets face their pin edges to the band's centre, where the queue input register and
+    # the head buffers sit: the even set (west half) mirrored, the odd set (east half) upright.
     for name in queues:
         orient = macros[name][3]
-        failures.check(orient in ("N", "FS"), f"macro {name}: {orient}, pins facing west (N or FS)")
+        expected = "FN" if "even" in name else "N"
+        failures.check(orient == expected, f"macro {name}: {orient}, pins facing the centre (expected {expected})")
 
 
 def check_chains(design, target, failures):
     flops = {unescape(n) for n, (m, *_) in design["components"].items() if m.startswith("SDFH")}
-    sinks_of = {}
-    for net, connections in design["nets"].items():
-        sinks_of[net] = connections
     masters = {unescape(n): m for n, (m, *_) in design["components"].items()}
-    driver_net = {}
-    for net, connections in design["nets"].items():
+    sinks_of = design["nets"]
+    net_of_pin = {}
+    for net, connections in sinks_of.items():
         for instance, pin in connections:
-            if pin in ("QN", "Q", "Y"):
-                driver_net[unescape(instance)] = net
+            net_of_pin[(unescape(instance), pin)] = net
 
-    # A chain may reach its scan_out through the port's buffer.
-    def through_buffers(net, depth=0):
-        if any(i == "PIN" and p.startswith("scan_out") for i, p in sinks_of[net]):
-            return True
-        if depth == 4:
-            return False
-        buffers = [unescape(i) for i, p in sinks_of[net]
-                   if p == "A" and masters.get(unescape(i), "").startswith(("BUF", "HB"))]
-        return any(through_buffers(driver_net[b], depth + 1) for b in buffers if b in driver_net)
+    # What a net reaches through buffers and inverters: flop scan inputs, a partition's scan
+    # input (whose chain continues at its scan output of the same index) or a scan_out port.
+    def reached(net, depth=0):
+        found = []
+        for instance, pin in sinks_of.get(net, []):
+            name = unescape(instance)
+            if instance == "PIN":
+                if pin.startswith("scan_out"):
+                    found.append(("out", pin))
+            elif pin == "SI" and name in flops:
+                found.append(("flop", name))
+            elif masters.get(name) == "sgu_partition" and pin.startswith("scan_in"):
+                found.append(("partition", (name, pin.replace("scan_in", "scan_out"))))
+            elif depth < 6 and pin == "A" and masters.get(name, "").startswith(("BUF", "HB", "INV")):
+                if (name, "Y") in net_of_pin:
+                    found += reached(net_of_pin[(name, "Y")], depth + 1)
+        return found
 
     seen = set()
     lengths = []
     broken = []
-    for port in sorted(p for p in design["pins"] if p.startswith("scan_in")):
-        net = next((n for n, c in design["nets"].items() if ("PIN", port) in c), None)
+    ports = sorted(p for p in design["pins"] if p.startswith("scan_in"))
+    for port in ports:
+        net = net_of_pin.get(("PIN", port))
         length = 0
-        while net is not None:
-            following = [unescape(i) for i, p in sinks_of[net] if p == "SI"]
-            if not following and through_buffers(net):
+        ended = False
+        for _ in range(len(flops) + 100):
+            if net is None:
                 break
-            if len(following) != 1:
-                broken.append(port)
+            hops = [hop for hop in reached(net) if hop[0] != "out"] or reached(net)
+            if len(hops) != 1:
                 break
-            flop = following[0]
-            if flop in seen:
-                broken.append(port)
+            kind, name = hops[0]
+            if kind == "out":
+                ended = True
                 break
-            seen.add(flop)
+            if kind == "partition":
+                net = net_of_pin.get(name)
+                continue
+            if name in seen:
+                break
+            seen.add(name)
             length += 1
-            net = driver_net.get(flop)
+            net = net_of_pin.get((name, "QN")) or net_of_pin.get((name, "Q"))
+        if not ended:
+            broken.append(port)
         lengths.append(length)
     failures.check(not broken, f"scan: every chain runs from its scan_in to a scan_out ({len(broken)} broken{': ' + str(broken[:3]) if broken else ''})")
     failures.check(len(lengths) == target["scan_chains"], f"scan: {len(lengths)} chains (expected {target['scan_chains']})")
     longest = max(lengths) if lengths else 0
-    failures.check(longest <= target["scan_length"], f"scan: longest chain {longest} flops (at most {target['scan_length']})")
+    failures.check(longest <= target["scan_length"], f"scan: longest chain {longest} flops of this level (at most {target['scan_length']})")
     missing = flops - seen
     failures.check(not missing and flops, f"scan: {len(seen)} of {len(flops)} scan flops on a chain")
 
