@@ -1,0 +1,18 @@
+name,figure,value
+sgu_partition,bench_cycles,2112
+sgu_partition,bench_gather_cycles_per_vector,1
+sgu_partition,bench_gather_latency_cycles,8
+sgu_partition,bench_same_bin_cycles_per_update,1
+sgu_partition,bench_scatter_add_cycles_per_vector,2
+sgu_partition,cell_area_um2,3317.4
+sgu_partition,core_area_um2,11035.5
+sgu_partition,die_area_um2,11508.3
+sgu_partition,excepted_endpoints,0
+sgu_partition,exceptions,2
+sgu_partition,hold_slack_ns,0.004716
+sgu_partition,period_ns,0.943
+sgu_partition,power_mw,40.1437
+sgu_partition,setup_slack_ns,0.01688
+sgu_partition,synth_cells,16498
+sgu_partition,timed_endpoints,19174
+sgu_partition,wire_length_um,179160
