@@ -167,3 +167,71 @@ specification) or the layout run that covers the case.
        is not written. The issue stage takes from the two sets in turn.
      - ``throughput``: arrivals every other cycle over a standing backlog,
        drain rate checked.
+
+Results
+=======
+
+Each row was run on the design as it stands. Bench runs are the sign-off command's bench check
+(twelve runs, all passing, commit ``65ebfeb``). Layout runs are named as in the runs table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 50 44
+
+   * - Id
+     - Run and result
+     - Open
+   * - R1
+     - ``throughput`` passes at depth 4 (the chosen value); ``make depth`` passes at 4 and 12 and
+       fails at 2, one below the loop. Same-bin 1.0 cycles an update.
+     - Flat timing of each loop hop in one cycle: setup passes in flat timing (+20.7 ps, t01).
+   * - R2
+     - ``backpressure`` and ``throughput`` pass, gather 1.0 cycles a vector. The ``ret_ready``
+       and ``req_valid`` load enables have +97 ps at SS after the tree (t01).
+     -
+   * - R3
+     - Reset runs pass, with each reset at every phase of a request handshake and an APB
+       transfer.
+     -
+   * - R4
+     - ``apb`` passes with the mode changed while updates are queued in every bank.
+     -
+   * - R5
+     - Reset runs pass: ``presetn`` alone keeps the configuration, ``rst_n`` alone restores it.
+     -
+   * - R6
+     - The bank pipeline model passes with the previous-pending register and fails without it.
+       ``ordering`` passes the directed case (update, scatter, gather and update to one word).
+     -
+   * - R7
+     - Band of 136.62 um from the cut count; the top's global route leaves 73 gcell edges one
+       track over, which detailed routing clears (t01).
+     - Global route without overflow.
+   * - R8
+     - First synthesis counted in r01: partition 16,602, top 47,469. The top's tree and repair
+       leave 5,355 hold buffers, 4,099 of them on request port inputs (t01); SRAM clocks run 44
+       to 64 ps early at the top and 29 to 37 ps in the partition, with no hold buffer on SRAM
+       read data.
+     - The SRAM clock lead is short of 60 ps in the partition.
+   * - R9
+     - ``latency`` prints 12 from the handshake and ``gather_latency_cycles`` 8.
+     -
+   * - R10
+     - Static IR on the power-virus activity: partition 0.28% (p02), top VDD 1.23% and VSS 1.50%
+       (t01), 2.2% at 1.25 times with both levels added.
+     - IR maps with pictures and the strap and via record are not made yet.
+   * - S1
+     - ``ordering`` passes the second-review cases (gather and scatter-add form); the bank
+       pipeline model covers them.
+     -
+   * - S2
+     - ``power_virus`` passes its rate check: one vector accepted every cycle over a backlog.
+     -
+   * - S3
+     - ``reset_both`` failed on the RTL (a read cut by ``rst_n`` after the acknowledge returned
+       reset values with ``apb_slverr`` low). The clk side no longer performs an access in reset
+       (commit ``5c9a577``), and the run passes.
+     - The top's layout predates the fix.
+   * - S4
+     - ``throughput`` passes with arrivals every other cycle over a standing backlog.
+     -
