@@ -10,11 +10,14 @@ STA_CMD = $(LAYPNR) -exit -no_splash -threads $(CHECK_THREADS)
 
 CHECK_SRAM_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeram7_256x32.lib $(ASAP7_DIR)/lib/NLDM/fakeram7_64x256.lib
 
+# The top's final layout is the hold ECO's (flow variant eco).
+sgu_partition_CHECK_RESULTS = $(sgu_partition_RESULTS)
+sgu_top_CHECK_RESULTS = $(sgu_top_WORK)/results/asap7/sgu_top/eco
 sgu_partition_CHECK_NETLISTS = $(sgu_partition_RESULTS)/6_final.v
 sgu_partition_CHECK_BLOCKS =
 sgu_partition_CHECK_COPIES = 0
 sgu_partition_SKEW_PORTS = rst_n slot_* credit_return* event_bank_stall
-sgu_top_CHECK_NETLISTS = $(sgu_top_RESULTS)/6_final.v $(sgu_partition_RESULTS)/6_final.v
+sgu_top_CHECK_NETLISTS = $(sgu_top_CHECK_RESULTS)/6_final.v $(sgu_partition_RESULTS)/6_final.v
 sgu_top_CHECK_BLOCKS = sgu_partition $(sgu_partition_RESULTS)/6_final.spef
 sgu_top_CHECK_COPIES = 4
 sgu_top_SKEW_PORTS = req_* ret_*
@@ -22,7 +25,7 @@ sgu_top_SKEW_PORTS = req_* ret_*
 # $(call timing_env,LEVEL) sets all but MODE and CORNER for flat_timing.tcl and port_skew.tcl.
 timing_env = env SLOW_LIB_FILES="$(call asap7_libs,SS) $(CHECK_SRAM_LIBS)" \
   FAST_LIB_FILES="$(call asap7_libs,FF) $(CHECK_SRAM_LIBS)" \
-  NETLISTS="$($(1)_CHECK_NETLISTS)" LEVEL=$(1) SPEF=$($(1)_RESULTS)/6_final.spef \
+  NETLISTS="$($(1)_CHECK_NETLISTS)" LEVEL=$(1) SPEF=$($(1)_CHECK_RESULTS)/6_final.spef \
   BLOCK_SPEFS="$($(1)_CHECK_BLOCKS)" BLOCK_COPIES=$($(1)_CHECK_COPIES) SDC_FILES="$($(1)_SDC)"
 
 define check_rules
