@@ -63,16 +63,16 @@ depth:
 SIGNOFF_STEPS = \
   "partition layout|$(MAKE) finish-sgu_partition abstract-sgu_partition" \
   "partition sign-off|$(SIGNOFF) run signoff/sgu_partition.toml -j $(SIGNOFF_JOBS)" \
-  "top layout|$(MAKE) finish-sgu_top SGU_PARTITION_VIEWS=layout" \
+  "top layout|$(MAKE) finish-sgu_top eco-sgu_top SGU_PARTITION_VIEWS=layout" \
   "top sign-off|$(SIGNOFF) run signoff/sgu_top.toml -j $(SIGNOFF_JOBS)" \
   "scan shift|$(MAKE) scan-shift-sgu_partition scan-shift-sgu_top" \
   "four-state reset|$(MAKE) four-state-sgu_partition four-state-sgu_top" \
   "flat timing|$(MAKE) flat-timing-sgu_partition flat-timing" \
   "port-register skew|$(MAKE) port-skew-sgu_partition port-skew-sgu_top" \
   "own check faults|$(MAKE) check-faults" \
-  "cells, macros and SLVT|$(PYTHON) scripts/hierarchy_totals.py --partition build/sgu_partition/6_final.def --top build/sgu_top/6_final.def --report build/hierarchy_totals.txt" \
+  "cells, macros and SLVT|$(PYTHON) scripts/hierarchy_totals.py --partition build/sgu_partition/6_final.def --top build/sgu_top/results/asap7/sgu_top/eco/6_final.def --report build/hierarchy_totals.txt" \
   "partition floorplan|$(PYTHON) scripts/check_floorplan.py --level sgu_partition --def build/sgu_partition/6_final.def --config flow/sgu_partition/config.mk" \
-  "top floorplan|$(PYTHON) scripts/check_floorplan.py --level sgu_top --def build/sgu_top/6_final.def --config flow/sgu_top/config.mk --lef build/sgu_partition/results/asap7/sgu_partition/base/sgu_partition.lef" \
+  "top floorplan|$(PYTHON) scripts/check_floorplan.py --level sgu_top --def build/sgu_top/results/asap7/sgu_top/eco/6_final.def --config flow/sgu_top/config.mk --lef build/sgu_partition/results/asap7/sgu_partition/base/sgu_partition.lef" \
   "depth runs|$(MAKE) depth"
 
 .PHONY: signoff

@@ -60,21 +60,44 @@ The router ended with no violation after four iterations.
 Results
 -------
 
-==========================================  ===============  ===============
-figure                                      r7               ECO
-==========================================  ===============  ===============
-cells added                                                  83 (BUFx2, RVT)
-ECO session: setup WNS (SS)                 +20.65 ps        +20.65 ps
-ECO session: hold WNS (FF)                  -5.86 ps         +6.01 ps
-ECO session: hold misses (FF)               10, -23.5 ps     0
-flow final report: hold misses              2                0
-router violations                           0                0
-SIGNOFF_RESULTS_TABLE
-==========================================  ===============  ===============
+===========================================  ========================  ========================
+figure                                       r7                        ECO
+===========================================  ========================  ========================
+cells added                                                            83 (BUFx2, RVT)
+ECO session: setup WNS (SS)                  +20.65 ps                 +20.65 ps
+ECO session: hold WNS (FF)                   -5.86 ps                  +6.01 ps
+ECO session: hold misses (FF)                10, -23.5 ps              0
+router violations                            0                         0
+sign-off func setup SS / TT / FF             +27 / +138 / +202 ps      +27 / +138 / +202 ps
+sign-off shift setup SS / TT / FF            +4.56 / +4.67 / +4.73 ns  +4.56 / +4.67 / +4.73 ns
+sign-off hold SS / TT / FF (func and shift)  +16 / +3.6 / -4.9 ps      +18.1 / +14.0 / +5.2 ps
+sign-off hold misses at FF                   15, -21.5 ps              0
+sign-off placement, routing                  pass                      pass
+===========================================  ========================  ========================
 
-SIGNOFF_RUN_TEXT
+Sign-off was run as ``signoff run signoff/sgu_top.toml -j 6 --only timing,routing,placement
+--out build/signoff/sgu_top-eco``. Placement (4 of 4), parasitics, electrical (13 of 13),
+corners and routing (6 of 6, no marker, open or short) passed. The slack check failed on one
+item only, because the pending entry for the top's slack now covers nothing:
+
+.. code-block:: text
+
+   FAIL  slack        36 of 37 items passed, 271 s
+           fail pending/*: nothing fails under the pending row sgu_top:slack: remove the row
+
+The worst hold path at FF is now ``u_address_gen.address_data[138]`` to
+``u_request_queue.stage_entry[346]`` D at +5.2 ps. Setup is unchanged at every corner.
 
 What was not checked
 --------------------
 
-SIGNOFF_OPEN_TEXT
+* The sign-off's remaining timing checks (clocks, sdc, constrained, exceptions) had not
+  reported when this record was written. DRC, LVS, antennas, grid and IR were not run on the
+  new layout.
+* Flat timing across the hierarchy was not run on the new netlist and SPEF, so the -15.9 ps at
+  ``scan_in[49]`` is not known to be closed. The ECO gives that pin about 12 ps.
+* The ECO's detailed route has no retry for DRT-1231 (a pin without an access point), which
+  did not occur here.
+* The project's own checks that read ``build/sgu_top/6_final.def`` or the base ``6_final.v``
+  and ``6_final.spef`` (cell totals, the top's floorplan check, flat timing, scan shift,
+  four-state, port skew) still read the layout before the ECO.

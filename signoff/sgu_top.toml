@@ -3,8 +3,9 @@ design = "designs/sgu_top.json"
 
 [files]
 synth = "build/sgu_top/synth/sgu_top.v"
-def = "build/sgu_top/6_final.def"
-gds = "build/sgu_top/results/asap7/sgu_top/base/6_final.gds"
+# The hold ECO writes the final layout as the flow variant eco (make eco-sgu_top).
+def = "build/sgu_top/results/asap7/sgu_top/eco/6_final.def"
+gds = "build/sgu_top/results/asap7/sgu_top/eco/6_final.gds"
 
 # MODES
 [[mode]]

@@ -78,3 +78,34 @@ partition-typical-sgu_top: $(sgu_top_PARTITION_TYPICAL_LIB)
 ifeq ($(SGU_PARTITION_VIEWS),layout)
 finish-sgu_top: partition-typical-sgu_top
 endif
+
+# HOLD ECO
+# Routing moves some short paths after the repair that follows the tree. Hold is repaired on
+# the routed top with its extracted parasitics, and the stock final stages then run on the
+# result as the variant eco, so the base stage files stay as they were.
+sgu_top_ECO = $(sgu_top_WORK)/results/asap7/sgu_top/eco
+sgu_top_ECO_LOGS = $(sgu_top_WORK)/logs/asap7/sgu_top/eco
+sgu_top_MACRO_LIBS = $(foreach macro,$(sgu_top_MACROS),$(ASAP7_DIR)/lib/NLDM/$(macro).lib)
+sgu_top_ECO_HOLD_MARGIN = 6
+sgu_top_ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
+sgu_top_ECO_SETUP_GUARD = 40
+
+$(sgu_top_ECO)/5_route.odb $(sgu_top_ECO)/5_route.sdc &: $(sgu_top_RESULTS)/6_final.odb \
+    $(FLOW_DIR)/sgu_top/eco_hold.tcl $(sgu_top_SDC)
+	mkdir -p $(sgu_top_ECO) $(sgu_top_ECO_LOGS)
+	env ODB_FILE=$< ECO_DIR=$(sgu_top_ECO) SDC_FILES="$(sgu_top_SDC)" \
+	  SLOW_LIB_FILES="$(call asap7_libs,SS) $(sgu_top_MACRO_LIBS) $(sgu_top_PARTITION_SLOW_LIB)" \
+	  FAST_LIB_FILES="$(call asap7_libs,FF) $(sgu_top_MACRO_LIBS) $(sgu_top_PARTITION_FAST_LIB)" \
+	  DONT_USE_CELLS='$(ASAP7_DONT_USE)' PLATFORM_DIR=$(ASAP7_DIR) PROJECT_FLOW=$(FLOW_DIR) \
+	  RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
+	  ECO_HOLD_MARGIN=$(sgu_top_ECO_HOLD_MARGIN) ECO_HOLD_CELL=$(sgu_top_ECO_HOLD_CELL) ECO_SETUP_GUARD=$(sgu_top_ECO_SETUP_GUARD) \
+	  $(PNR_CMD) $(FLOW_DIR)/sgu_top/eco_hold.tcl > $(sgu_top_ECO_LOGS)/5_4_eco_hold.log 2>&1 \
+	  || (tail -n 30 $(sgu_top_ECO_LOGS)/5_4_eco_hold.log; exit 1)
+	grep -A1 -E "^(BEFORE|AFTER) ECO|^worst slack|^tns|violating endpoints|cells added" \
+	  $(sgu_top_ECO_LOGS)/5_4_eco_hold.log
+
+$(sgu_top_ECO)/6_final.odb $(sgu_top_ECO)/6_final.def $(sgu_top_ECO)/6_final.gds &: $(sgu_top_ECO)/5_route.odb
+	$(sgu_top_ORFS) FLOW_VARIANT=eco do-finish do-gds
+
+.PHONY: eco-sgu_top
+eco-sgu_top: $(sgu_top_ECO)/6_final.gds

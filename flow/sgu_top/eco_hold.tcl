@@ -1,0 +1,150 @@
+# LIBRARIES AND DATABASE
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
+foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
+read_db $::env(ODB_FILE)
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PROJECT_FLOW)/sgu_top/layer_rc.tcl
+
+# EXTRACTED PARASITICS
+# The kit has one set of extraction rules, so both corners read the same file.
+define_process_corner -ext_model_index 0 X
+proc extract_and_read {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
+# Port budgets count from the registers' mean clock arrival, so the constraints are read once
+# the wires are annotated. No mode is set: scan_en stays free and shift paths are timed too.
+proc read_constraints {} {
+  set ::clock_tree_built 1
+  foreach sdc $::env(SDC_FILES) { read_sdc $sdc }
+  set_propagated_clock [all_clocks]
+}
+
+proc report_slack {title} {
+  puts "$title"
+  report_worst_slack -max -digits 2
+  report_tns -max -digits 2
+  report_worst_slack -min -digits 2
+  report_tns -min -digits 2
+  set ends [sta::endpoint_violation_count min]
+  puts "hold violating endpoints: $ends"
+}
+
+extract_and_read $::env(ECO_DIR)/eco_before.spef
+read_constraints
+report_slack "BEFORE ECO"
+report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 \
+  -format end -digits 2
+
+# CELLS BEFORE THE ECO
+set fill_masters {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    lappend fill_masters [$master getName]
+  }
+}
+set fill_masters [lsort -unique $fill_masters]
+
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# HOLD REPAIR
+# repair_timing drops the extracted parasitics of each net that it edits, so every path that it
+# buffers looks faster than it is: here it took 2,143 buffers for 79 endpoints. Instead, each
+# endpoint under the margin gets one delay cell ahead of its pin, chosen from the extracted
+# timing before any edit, where setup at the slow corner leaves room for it.
+global_route -start_incremental
+set hold_cell $::env(ECO_HOLD_CELL)
+set short_pins {}
+foreach path [sta::find_timing_paths -path_delay min -corner fast -group_path_count 10000 \
+    -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_MARGIN)] {
+  set pin [get_property $path endpoint]
+  set name [get_full_name $pin]
+  set hold [get_property $path slack]
+  if {[$pin is_top_level_port]} {
+    puts "hold patch: port $name skipped, hold slack $hold"
+    continue
+  }
+  set setup [get_property [get_pins $name] slack_max]
+  if {$setup < $::env(ECO_SETUP_GUARD)} {
+    puts "hold patch: $name skipped, hold slack $hold, setup slack $setup"
+    continue
+  }
+  lappend short_pins $name $hold
+}
+
+set patch 0
+foreach {name hold} $short_pins {
+  incr patch
+  insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $name] \
+    -buffer_name eco_hold_$patch -net_name eco_hold_net_$patch
+  puts "hold patch: eco_hold_$patch ahead of $name, hold slack $hold"
+}
+
+# PLACEMENT
+# Only new and resized cells may move, so the rest of the routing stays valid.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+puts "cells added or resized: [llength $changed]"
+detailed_placement
+check_placement -verbose
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# ROUTING
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    lappend touched [$net getName]
+  }
+}
+set touched [lsort -unique $touched]
+puts "nets rerouted: [llength $touched]"
+foreach name $touched {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# FILL AND SUPPLIES
+filler_placement $fill_masters
+global_connect
+check_placement
+
+# RESULT
+extract_and_read $::env(ECO_DIR)/eco_after.spef
+read_constraints
+report_slack "AFTER ECO"
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 \
+  -format end -digits 2
+
+write_db $::env(ECO_DIR)/5_route.odb
+write_sdc $::env(ECO_DIR)/5_route.sdc
