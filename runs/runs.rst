@@ -62,3 +62,30 @@ first column gives the lines it comes from. Area is the die.
      - 71
      - not run
      - 98,978 (309.10 x 320.22)
+   * - p02 whole sign-off
+     - partition
+     - GDS, SIGNOFF PASS
+     - +16.9
+     - 0
+     - +4.7
+     - 4 at global route, 0 after detailed route
+     - 0
+     - 11,508 (137.05 x 83.97)
+   * - t01 r7 real partition views
+     - top
+     - GDS, timing and layout sign-off
+     - +27
+     - 0
+     - -4.9 (15 endpoints)
+     - 73 at global route, 0 after detailed route
+     - 0
+     - 86,507 (284.04 x 304.56)
+   * - t02 hold ECO on t01 r7
+     - top
+     - GDS, timing sign-off
+     - +27
+     - 0
+     - +5.2
+     - incremental, 0 after detailed route
+     - 0
+     - 86,507 (284.04 x 304.56)
