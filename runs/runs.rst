@@ -78,7 +78,7 @@ first column gives the lines it comes from. Area is the die.
      - 0
      - -4.9 (15 endpoints)
      - 73 at global route, 0 after detailed route
-     - 0
+     - 0 router markers, deck not run
      - 86,507 (284.04 x 304.56)
    * - t02 hold ECO on t01 r7
      - top
@@ -87,5 +87,5 @@ first column gives the lines it comes from. Area is the die.
      - 0
      - +5.2
      - incremental, 0 after detailed route
-     - 0
+     - 0 router markers, deck not run
      - 86,507 (284.04 x 304.56)
