@@ -61,3 +61,42 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_wdata[3]", "apb_wdata[4]", "apb_wdata[5]", "apb_wdata[6]", "apb_wdata[7]", "apb_wdata[8]", "apb_wdata[9]", "apb_wdata[10]", "apb_wdata[11]", "apb_wdata[12]", "apb_wdata[13]", "apb_wdata[14]", "apb_wdata[15]", "apb_wdata[16]", "apb_wdata[17]", "apb_wdata[18]", "apb_wdata[19]", "apb_wdata[20]", "apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "CTRL holds write data bits 2 to 0 and every other register is read-only, so the higher write data bits reach no register"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.access_request", "u_csr.access_ack", "u_core_reset.second_stage"]
+reason = "the four-phase request and acknowledge of an APB access, and the synchronized core reset seen by the APB side, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.access_index", "u_apb.access_write", "u_apb.access_wdata"]
+reason = "held by the APB side while its request is high; the core side acts on them only while its synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.read_snapshot"]
+reason = "written before the acknowledge rises and held until the request falls; the APB side takes it once it sees the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.first_stage"]
+reason = "presetn passes the APB reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.first_stage"]
+reason = "rst_n passes the core reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+reason = "every other path from the pin passes the test-mode multiplexer of the core reset synchronizer, which the functional mode holds on the synchronized reset (test_mode = 0)"
