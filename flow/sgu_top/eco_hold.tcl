@@ -59,12 +59,35 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# PORT BUFFERS
+# Every input port that switches must meet a buffer first. Repair after the tree can take the
+# port's buffer away where the port feeds a gate directly (ret_ready into the return port's load
+# enable), so one is put back wherever a port net reaches anything but buffers.
+global_route -start_incremental
+set port_buffer $::env(ECO_PORT_BUFFER)
+set port_patch 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match "BUF*" [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} continue
+  incr port_patch
+  insert_buffer -net [$net getName] -buffer_cell $port_buffer \
+    -buffer_name eco_port_$port_patch -net_name eco_port_net_$port_patch
+  puts "port buffer: eco_port_$port_patch on [$bterm getName]"
+}
+
 # HOLD REPAIR
 # repair_timing drops the extracted parasitics of each net that it edits, so every path that it
 # buffers looks faster than it is: here it took 2,143 buffers for 79 endpoints. Instead, each
 # endpoint under the margin gets one delay cell ahead of its pin, chosen from the extracted
 # timing before any edit, where setup at the slow corner leaves room for it.
-global_route -start_incremental
 set hold_cell $::env(ECO_HOLD_CELL)
 set short_pins {}
 foreach path [sta::find_timing_paths -path_delay min -corner fast -group_path_count 10000 \

@@ -89,6 +89,7 @@ sgu_top_MACRO_LIBS = $(foreach macro,$(sgu_top_MACROS),$(ASAP7_DIR)/lib/NLDM/$(m
 sgu_top_ECO_HOLD_MARGIN = 6
 sgu_top_ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
 sgu_top_ECO_SETUP_GUARD = 40
+sgu_top_ECO_PORT_BUFFER = BUFx4_ASAP7_75t_L
 
 $(sgu_top_ECO)/5_route.odb $(sgu_top_ECO)/5_route.sdc &: $(sgu_top_RESULTS)/6_final.odb \
     $(FLOW_DIR)/sgu_top/eco_hold.tcl $(sgu_top_SDC)
@@ -99,6 +100,7 @@ $(sgu_top_ECO)/5_route.odb $(sgu_top_ECO)/5_route.sdc &: $(sgu_top_RESULTS)/6_fi
 	  DONT_USE_CELLS='$(ASAP7_DONT_USE)' PLATFORM_DIR=$(ASAP7_DIR) PROJECT_FLOW=$(FLOW_DIR) \
 	  RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
 	  ECO_HOLD_MARGIN=$(sgu_top_ECO_HOLD_MARGIN) ECO_HOLD_CELL=$(sgu_top_ECO_HOLD_CELL) ECO_SETUP_GUARD=$(sgu_top_ECO_SETUP_GUARD) \
+	  ECO_PORT_BUFFER=$(sgu_top_ECO_PORT_BUFFER) \
 	  $(PNR_CMD) $(FLOW_DIR)/sgu_top/eco_hold.tcl > $(sgu_top_ECO_LOGS)/5_4_eco_hold.log 2>&1 \
 	  || (tail -n 30 $(sgu_top_ECO_LOGS)/5_4_eco_hold.log; exit 1)
 	grep -A1 -E "^(BEFORE|AFTER) ECO|^worst slack|^tns|violating endpoints|cells added" \

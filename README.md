@@ -8,64 +8,66 @@ request queue, address generation, slot arbitration, return assembly and the APB
 
 ![Top layout, routed](runs/sgu_top.png)
 
-**Status: not signed off.** Both levels are laid out to GDS, and the partition passes every layout,
-timing and constraint check of the sign-off command. What is open is listed below and in
-`signoff/pending`.
+**Status: not signed off.** The partition `sgu_partition` is signed off (SIGNOFF PASS, run p02).
+The top `sgu_top` is laid out to GDS and its whole sign-off run (t03) passes every check but the
+static IR drop and four items that the configuration and the ECO stage have since mended. The
+open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
-The partition's figures come from run p02, its whole sign-off run, on a layout of the RTL at
-commit `a1b9651`. The top's come from run t01 (layout r7), whose sign-off ran the timing and
-layout groups only, on the RTL at commit `a099cd9`, before the APB fix of commit `5c9a577`. The
-bench figures come from CI on commit `65ebfeb`. Each run's record is in `runs/`.
+The partition's figures come from run p02 on a layout of the RTL at commit `a1b9651`, the top's
+from run t03 on a layout of the same RTL, and the bench figures from the sign-off command's bench
+check at commit `65ebfeb`. Each run's record is in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock 943 ps, setup at SS | slack at least 0 | partition +16.9 ps; top +27 ps | p02; t01 |
-| Hold at FF (and SS) | slack at least 0 | partition +4.7 ps (SS +14.4); top **-4.9 ps** on 15 of 29,900 endpoints (SS +16) | p02; t01 |
-| Flat timing across the hierarchy | slack at least 0 | setup +20.7 ps at SS; hold **-15.9 ps** at FF (own script) | t01 |
-| Scan shift mode, 10 ns | slack at least 0 | setup partition +2.7 ns, top +4.6 ns | p02; t01 |
+| Core clock 943 ps, setup at SS | slack at least 0 | partition +16.9 ps; top +10.6 ps | p02; t03 |
+| Hold at FF and SS | slack at least 0 | partition +4.7 ps; top +2.8 ps | p02; t03 |
+| Flat timing across the hierarchy, both modes | slack at least 0 | setup +17.4 ps at SS, hold +1.4 ps at FF (own script) | t03 layout |
+| Scan shift mode, 10 ns | slack at least 0 | setup partition +2.7 ns, top +4.6 ns | p02; t03 |
 | Gather throughput | at most 1.0 cycles a vector | 1.0 | bench |
 | Scatter-add throughput | at most 2.0 cycles a vector | 2.0 | bench |
 | Updates to one bin | at most 1.0 cycles an update | 1.0, also at depths 4 and 12 | bench, `make depth` |
 | Gather latency from the queue head | at most 12 cycles | 8 (12 from the handshake) | bench |
-| Static IR drop at 1.0 times power-virus power | partition 0.4%, top 2.0% | partition 0.28%; top VDD 1.23%, VSS 1.50% | p02; t01 |
-| Same at 1.25 times, both levels added | at most 3% | 2.2% (VSS) | p02 and t01 |
-| SLVT share of cells | at most 32% | 3.1% | hierarchy totals on p01 and t01 |
+| Static IR drop at 1.0 times power-virus power | partition 0.4%, top 2.0% | partition 0.28%; top **3.82% VDD, 4.03% VSS** | p02; t03 |
+| Same at 1.25 times, both levels added | at most 3% | **5.4%** (VSS) | p02 and t03 |
+| SLVT share of cells | at most 32% | 3.1% | hierarchy totals |
 | Partition utilization | 56% | 55.9% | p02 |
-| Channels between partitions | at most 10 um | 9.94 um | floorplan holder on t01 |
-| Port registers against the mean clock arrival | within 47 ps | partition 18.3 ps, top 26.9 ps (own script) | p02; t01 |
-| Standard cells | about 113,000 | 113,877 synthesized, 144,688 routed (4 x 19,719 + 65,812) | r01; p02, t01 |
+| Channels between partitions | at most 10 um | 9.94 um | floorplan holder |
+| Port registers against the mean clock arrival | within 47 ps | partition 18.3 ps, top 26.9 ps (own script) | p02; t03 layout |
+| Standard cells | about 113,000 | 113,660 logic cells of every level; 143,561 placed with the tree, buffers and taps (4 x 19,719 + 64,685) | p02, t03 |
 | SRAM macros | 38 | 38 | hierarchy totals |
-| Power at the power-virus workload (TT) | estimate only | partition 40.1 mW; top 62.8 mW | p02; t01 |
+| Power at the power-virus workload (TT) | estimate only | partition 40.1 mW; whole unit 222.8 mW | p02; t03 |
 
 ## Closed and open
 
 Closed:
 
-- Specification, interface specification, review table and integration notes (`doc/`).
+- Specification, interface specification, review table with each finding's result, integration
+  notes (`doc/`).
 - Protocol models of the messages and of the bank pipeline, each under five minutes (`make model`).
-- RTL of both levels, the reference model and the self-checking testbench with twelve runs;
-  100% of lines and branches covered, mutants caught above the bars at both levels.
+- RTL of both levels, the reference model and the self-checking testbench with twelve runs; 100%
+  of lines and branches covered, mutants caught above the bars at both levels (28 of 30 and 20
+  of 20 in the partition's draw, 29 of 30 and 20 of 20 at the top).
 - `BANK_QUEUE_DEPTH` set to 4 from the first synthesis (run r01).
-- The partition `sgu_partition`: laid out to GDS and signed off, SIGNOFF PASS in run p02.
-- The top `sgu_top`: laid out to GDS with the partition's own views; timing and layout groups
-  of the sign-off run pass except hold (run t01).
-- Own checks at both levels: scan shift through every chain, the four-state reset check, port
-  register skew, cells, macros and SLVT share, floorplan and scan targets.
+- The partition, signed off (p02).
+- The top to GDS, with hold closed by a scripted ECO on the routed database (t02, t03).
+- Own checks at both levels: scan shift through every chain, the four-state reset check, flat
+  timing across the hierarchy, port register skew, cells, macros and SLVT share, floorplan and
+  scan targets.
 
-Open (each stands in `signoff/pending` or below):
+Open:
 
-- Top hold at the fast corner: 15 endpoints short by at most 4.9 ps in the sign-off run, and
-  -15.9 ps in flat timing across the hierarchy (scan inputs into the issue stage's first chain
-  flops). A hold ECO on the routed database is the next step.
-- The top's layout is older than the APB fix of commit `5c9a577`; it must be laid out again, and
-  its whole sign-off run has not been made.
-- The placed total is 28% over the planned 113,000 cells, because the top came out at nearly
-  three times its planned size (see the specification, section Levels and names).
+- Top static IR drop: 3.82% and 4.03% against the 2.0% share (t03). The SRAMs count their
+  Liberty's internal power on top of the specification's SRAM power, and the grid over the
+  partitions is not yet strengthened. No IR map pictures or strap record yet.
+- The top's sign-off figures are not recorded in `runs/signoff.csv` (no run has passed).
+- The top's structure, crossings and port-buffer misses of t03 are mended in the configuration
+  and the ECO stage; a whole run on that layout has not been made.
 - Global routing of the top ends with 73 gcell edges one track over capacity, which the detailed
   router cleared.
-- RTL freeze is not declared yet.
+- RTL freeze is not declared, and `make signoff` has not yet been run end to end from a clean
+  checkout.
 
 ## Building and testing
 
