@@ -217,9 +217,10 @@ Each row was run on the design as it stands. Bench runs are the sign-off command
      - ``latency`` prints 12 from the handshake and ``gather_latency_cycles`` 8.
      -
    * - R10
-     - Static IR on the power-virus activity: partition 0.28% (p02), top VDD 1.23% and VSS 1.50%
-       (t01), 2.2% at 1.25 times with both levels added.
-     - IR maps with pictures and the strap and via record are not made yet.
+     - Static IR on the power-virus activity: partition 0.28% (p02), within its 0.4% share. Top
+       VDD 3.82% and VSS 4.03% (t03), over its 2.0% share, worst at the partitions' supply pins.
+     - The top's drop is open: the grid over the partitions is to be strengthened, and the IR
+       maps with pictures and the strap and via record are not made yet.
    * - S1
      - ``ordering`` passes the second-review cases (gather and scatter-add form); the bank
        pipeline model covers them.
@@ -230,8 +231,8 @@ Each row was run on the design as it stands. Bench runs are the sign-off command
    * - S3
      - ``reset_both`` failed on the RTL (a read cut by ``rst_n`` after the acknowledge returned
        reset values with ``apb_slverr`` low). The clk side no longer performs an access in reset
-       (commit ``5c9a577``), and the run passes.
-     - The top's layout predates the fix.
+       (commit ``5c9a577``), and the run passes. The top was laid out again with the fix (t03).
+     -
    * - S4
      - ``throughput`` passes with arrivals every other cycle over a standing backlog.
      -
