@@ -89,3 +89,21 @@ first column gives the lines it comes from. Area is the die.
      - incremental, 0 after detailed route
      - 0 router markers, deck not run
      - 86,507 (284.04 x 304.56)
+   * - t03 whole sign-off, current RTL
+     - top
+     - GDS, whole sign-off (FAIL)
+     - +10.6
+     - 0
+     - +2.8
+     - 73 at global route, 0 after detailed route
+     - 0
+     - 86,507 (284.04 x 304.56)
+   * - t04b port buffers by the ECO
+     - top
+     - GDS, slack and electrical
+     - +8.4
+     - 0
+     - +2.9
+     - incremental, 0 after detailed route
+     - not run
+     - 86,507 (284.04 x 304.56)

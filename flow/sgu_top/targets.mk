@@ -89,7 +89,7 @@ sgu_top_MACRO_LIBS = $(foreach macro,$(sgu_top_MACROS),$(ASAP7_DIR)/lib/NLDM/$(m
 sgu_top_ECO_HOLD_MARGIN = 6
 sgu_top_ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
 sgu_top_ECO_SETUP_GUARD = 40
-sgu_top_ECO_PORT_BUFFER = BUFx4_ASAP7_75t_L
+sgu_top_ECO_PORT_BUFFER = BUFx12f_ASAP7_75t_L
 
 $(sgu_top_ECO)/5_route.odb $(sgu_top_ECO)/5_route.sdc &: $(sgu_top_RESULTS)/6_final.odb \
     $(FLOW_DIR)/sgu_top/eco_hold.tcl $(sgu_top_SDC)

@@ -9,20 +9,20 @@ request queue, address generation, slot arbitration, return assembly and the APB
 ![Top layout, routed](runs/sgu_top.png)
 
 **Status: not signed off.** The partition `sgu_partition` is signed off (SIGNOFF PASS, run p02).
-The top `sgu_top` is laid out to GDS and its whole sign-off run (t03) passes every check but the
-static IR drop and four items that the configuration and the ECO stage have since mended. The
-open items are listed below and in `signoff/pending`.
+The top `sgu_top` is laid out to GDS. Its whole sign-off run (t03) passes every check but the
+static IR drop and three that the configuration and the ECO stage have since mended (run t04).
+The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
 The partition's figures come from run p02 on a layout of the RTL at commit `a1b9651`, the top's
-from run t03 on a layout of the same RTL, and the bench figures from the sign-off command's bench
+from run t03, and its timing from run t04b, on a layout of the same RTL, and the bench figures from the sign-off command's bench
 check at commit `65ebfeb`. Each run's record is in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock 943 ps, setup at SS | slack at least 0 | partition +16.9 ps; top +10.6 ps | p02; t03 |
-| Hold at FF and SS | slack at least 0 | partition +4.7 ps; top +2.8 ps | p02; t03 |
+| Core clock 943 ps, setup at SS | slack at least 0 | partition +16.9 ps; top +8.4 ps | p02; t04b |
+| Hold at FF and SS | slack at least 0 | partition +4.7 ps; top +2.9 ps | p02; t04b |
 | Flat timing across the hierarchy, both modes | slack at least 0 | setup +17.4 ps at SS, hold +1.4 ps at FF (own script) | t03 layout |
 | Scan shift mode, 10 ns | slack at least 0 | setup partition +2.7 ns, top +4.6 ns | p02; t03 |
 | Gather throughput | at most 1.0 cycles a vector | 1.0 | bench |
@@ -63,7 +63,9 @@ Open:
   partitions is not yet strengthened. No IR map pictures or strap record yet.
 - The top's sign-off figures are not recorded in `runs/signoff.csv` (no run has passed).
 - The top's structure, crossings and port-buffer misses of t03 are mended in the configuration
-  and the ECO stage; a whole run on that layout has not been made.
+  and the ECO stage and pass in runs t04a and t04b; a whole run on that layout has not been made.
+- `ret_ready` keeps only 8.4 ps of setup margin, because the return entry count takes it in the
+  same cycle; the count should take the registered retirement (an RTL change).
 - Global routing of the top ends with 73 gcell edges one track over capacity, which the detailed
   router cleared.
 - RTL freeze is not declared, and `make signoff` has not yet been run end to end from a clean
