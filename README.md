@@ -6,7 +6,7 @@ built in ASAP7 for 1.06 GHz (943 ps) at the slow corner, as four hardened partit
 (`sgu_partition`, eight banks each) at the corners of a top (`sgu_top`) whose spine holds the
 request queue, address generation, slot arbitration, return assembly and the APB registers.
 
-![Top layout, routed](runs/sgu_top.png)
+![Top layout, routed (run t01): four partitions at the corners, the queue SRAM row and logic in the spine](runs/sgu_top.png)
 
 **Status: not signed off.** The partition `sgu_partition` is signed off (SIGNOFF PASS, run p02).
 The top `sgu_top` is laid out to GDS. Its whole sign-off run (t03) passes every check but the
