@@ -71,6 +71,7 @@ SIGNOFF_STEPS = \
   "port-register skew|$(MAKE) port-skew-sgu_partition port-skew-sgu_top" \
   "own check faults|$(MAKE) check-faults" \
   "cells, macros and SLVT|$(PYTHON) scripts/hierarchy_totals.py --partition build/sgu_partition/6_final.def --top build/sgu_top/results/asap7/sgu_top/eco/6_final.def --report build/hierarchy_totals.txt" \
+  "cells check on a bad input|! $(PYTHON) scripts/hierarchy_totals.py --partition build/sgu_partition/6_final.def --top build/sgu_partition/6_final.def --report build/hierarchy_totals_fault.txt" \
   "partition floorplan|$(PYTHON) scripts/check_floorplan.py --level sgu_partition --def build/sgu_partition/6_final.def --config flow/sgu_partition/config.mk" \
   "top floorplan|$(PYTHON) scripts/check_floorplan.py --level sgu_top --def build/sgu_top/results/asap7/sgu_top/eco/6_final.def --config flow/sgu_top/config.mk --lef build/sgu_partition/results/asap7/sgu_partition/base/sgu_partition.lef" \
   "depth runs|$(MAKE) depth"
