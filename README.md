@@ -71,6 +71,19 @@ Open:
 - RTL freeze is not declared, and `make signoff` has not yet been run end to end from a clean
   checkout.
 
+Known weaknesses:
+
+- The top holds 5,355 hold buffers, 4,099 of them on request port inputs, from the 0 ps minimum
+  input delay of the port budgets (t01).
+- The partition's SRAM clocks run 29 to 37 ps ahead of its registers at FF, short of the planned
+  60 ps; no SRAM input needs a hold buffer there (p01).
+- Three mutants survive: a bank queue entry's clock gate and the second result entry's clock gate
+  on the wrong edge, which no port can see under the credit and result-room rules, and the return
+  arbiter's fairness, which the specification leaves open.
+- The RTL checks are armed by a simulation-only flag with a start value, so that runs from a random
+  start state are judged only after the first reset.
+- The make flow redoes a stage when an input's date changes, not only its content.
+
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`:
