@@ -61,3 +61,15 @@ What we read from the failures:
 
 Not run in this record: flat timing on this layout is in the own checks (hold +1.4 ps at FF,
 setup +17.4 ps at SS, both modes), and the IR map pictures have not been made.
+
+IR maps
+-------
+
+``scripts/ir_map.py`` draws each rail's worst drop a micron square from the ir check's pin
+voltages (``runs/sgu_top.ir_VDD.png``, ``runs/sgu_top.ir_VSS.png`` with red at 4%, and
+``runs/sgu_partition.ir_VDD.png``, ``runs/sgu_partition.ir_VSS.png`` from run p02 with red at
+0.4%). Its worst figures equal the check's (26.7 mV and 28.2 mV at the top, 1.6 mV and 1.9 mV in
+the partition). In the top's maps the band's own cells stay below about 1%. The worst drop sits
+on the four partitions alone, each of which is drawn at one spot where its whole current enters
+the top's grid, so the next step is to read how the check feeds a hardened block's current and
+to strengthen the straps and vias above each partition's supply pins.
