@@ -219,8 +219,9 @@ Each row was run on the design as it stands. Bench runs are the sign-off command
    * - R10
      - Static IR on the power-virus activity: partition 0.28% (p02), within its 0.4% share. Top
        VDD 3.82% and VSS 4.03% (t03), over its 2.0% share, worst at the partitions' supply pins.
-     - The top's drop is open: the grid over the partitions is to be strengthened, and the IR
-       maps with pictures and the strap and via record are not made yet.
+     - The top's drop is open: the grid over the partitions is to be strengthened (the maps of
+       run t03 put the worst drop where each partition's current enters), and the strap and via
+       record is not made yet.
    * - S1
      - ``ordering`` passes the second-review cases (gather and scatter-add form); the bank
        pipeline model covers them.

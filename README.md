@@ -60,7 +60,8 @@ Open:
 
 - Top static IR drop: 3.82% and 4.03% against the 2.0% share (t03). The SRAMs count their
   Liberty's internal power on top of the specification's SRAM power, and the grid over the
-  partitions is not yet strengthened. No IR map pictures or strap record yet.
+  partitions is not yet strengthened. The IR maps are in `runs/` (the worst drop sits where each
+  partition's current enters the top's grid); no strap record yet.
 - The top's sign-off figures are not recorded in `runs/signoff.csv` (no run has passed).
 - The top's structure, crossings and port-buffer misses of t03 are mended in the configuration
   and the ECO stage and pass in runs t04a and t04b; a whole run on that layout has not been made.
