@@ -59,6 +59,7 @@ module sgu_issue
   logic                 issue_enable;
   logic [TAG_BITS-1:0]  vector_tag;
   logic [4:0]           entries_used_next;
+  logic                 retired;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -70,7 +71,9 @@ module sgu_issue
   assign allocate_now = head_valid & head_gather & !head_allocated & entry_free;
   assign issue_enable = head_valid & (!head_gather | head_allocated | entry_free);
   assign vector_tag = head_allocated ? head_tag : allocate_pointer;
-  assign entries_used_next = entries_used + 5'(allocate_now) - 5'(retire);
+  // A retirement frees its entry for the count one cycle late. retire follows ret_ready in the
+  // same cycle, and the count and its limit compare would otherwise hang on the port.
+  assign entries_used_next = entries_used + 5'(allocate_now) - 5'(retired);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -80,7 +83,9 @@ module sgu_issue
       entries_used <= '0;
       entry_free <= 1'b1;
       allocate_valid <= 1'b0;
+      retired <= 1'b0;
     end else begin
+      retired <= retire;
       head_allocated <= !head_advance & (head_allocated | allocate_now);
       if (allocate_now) begin
         head_tag <= allocate_pointer;
