@@ -36,6 +36,24 @@ sgu_partition_CLOCKS = clk
 sgu_partition_SCAN_OUTPUTS = scan_out
 sgu_partition_TEST_HOLD = scan_en:0
 
+# CONTENT STAMPS
+# A stage is redone when the content of its sources changes, not their dates, which a checkout
+# sets anew. $(call stamp,NAME,FILES) gives a file in build/stamps that lists the digests of
+# FILES and is written again only when one of them differs. Rules name the stamp in place
+# of the sources.
+STAMPS = $(BUILD_ROOT)/stamps
+stamp_digests = (cd $(PROJECT_ROOT) && sha256sum $(sort $(patsubst $(PROJECT_ROOT)/%,%,$(2))))
+stamp = $(shell mkdir -p $(STAMPS) && { $(call stamp_digests,$(1),$(2)) | cmp -s - $(STAMPS)/$(1) \
+  || $(call stamp_digests,$(1),$(2)) > $(STAMPS)/$(1); }; echo $(STAMPS)/$(1))
+
+FLOW_EXPORT_STAMP := $(call stamp,export,$(FLOW_DIR)/common/export.tcl $(FLOW_DIR)/common/cell_count.py)
+FLOW_PICTURE_STAMP := $(call stamp,picture,$(FLOW_DIR)/common/picture.tcl)
+FLOW_ABSTRACT_STAMP := $(call stamp,abstract,$(FLOW_DIR)/common/abstract.tcl)
+
+# Scripts that the make rules run themselves, and not the layout flow
+FLOW_OWN_SCRIPTS = $(addprefix $(FLOW_DIR)/common/,export.tcl cell_count.py picture.tcl abstract.tcl) \
+  $(addprefix $(FLOW_DIR)/sgu_top/,targets.mk eco_hold.tcl partition_placeholder.py)
+
 # LEVEL RULES
 # $(1) is the level. Each level has flow/LEVEL/config.mk and works in build/LEVEL.
 define level_rules
@@ -45,7 +63,10 @@ $(1)_LOGS = $$($(1)_WORK)/logs/asap7/$(1)/base
 $(1)_REPORTS = $$($(1)_WORK)/reports/asap7/$(1)/base
 $(1)_SRAM_LIBS = $$(foreach macro,$$($(1)_MACROS),$(ASAP7_DIR)/lib/NLDM/$$(macro).lib)
 $(1)_SRAM_LEFS = $$(foreach macro,$$($(1)_MACROS),$(ASAP7_DIR)/lef/$$(macro).lef)
-$(1)_HOOKS = $$(wildcard $(FLOW_DIR)/$(1)/*) $$(wildcard $(FLOW_DIR)/common/*)
+$(1)_HOOKS = $$(filter-out $(FLOW_OWN_SCRIPTS),$$(wildcard $(FLOW_DIR)/$(1)/*) $$(wildcard $(FLOW_DIR)/common/*))
+$(1)_HOOKS_STAMP := $$(call stamp,$(1)-flow,$$($(1)_HOOKS))
+$(1)_SOURCE_STAMP := $$(call stamp,$(1)-sources,$(wildcard $(PROJECT_ROOT)/rtl/*.sv) $$($(1)_SDC) $(TOOLS_DIR)/synth.tcl)
+$(1)_SDC_STAMP := $$(call stamp,$(1)-sdc,$$($(1)_SDC))
 $(1)_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$$($(1)_WORK) \
   PROJECT_FLOW=$(FLOW_DIR) FLOW_SDC=$$($(1)_RESULTS)/1_2_yosys.sdc \
@@ -53,7 +74,7 @@ $(1)_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(PNR_EXE) PNR_CTS_SKEW_OPTION='$(PNR_CTS_SKEW_OPTION)' NUM_CORES=$(THREADS) DONT_USE_CELLS='$(ASAP7_DONT_USE)' $(ORFS_ARGS)
 
 # Synthesis
-$$($(1)_WORK)/synth/$(1).v: $$($(1)_RTL) $$($(1)_SDC) $(TOOLS_DIR)/synth.tcl
+$$($(1)_WORK)/synth/$(1).v: $$($(1)_SOURCE_STAMP)
 	rm -rf $$($(1)_WORK)/synth && mkdir -p $$($(1)_WORK)/synth/stages $$($(1)_WORK)/synth/reports
 	env SYNTH_TOP=$$($(1)_TOP) SYNTH_FILES="$$($(1)_RTL)" SYNTH_LIBRARY_DIRS="$$($(1)_RTL_DIRS)" \
 	  SYNTH_LIBS="$$(call asap7_libs,SS) $$($(1)_SRAM_LIBS)" \
@@ -74,7 +95,7 @@ $$($(1)_RESULTS)/1_synth.odb: $$($(1)_WORK)/synth/$(1).v
 	rm -f $$@
 	$$($(1)_ORFS) -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc synth
 
-$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$($(1)_HOOKS)
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$($(1)_HOOKS_STAMP)
 	$$($(1)_ORFS) do-floorplan
 
 # Global placement, as far as continuous integration goes
@@ -97,13 +118,13 @@ $$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb
 	$$($(1)_ORFS) do-finish do-gds
 
 # Placed views: DEF for sign-off's early run, the netlist, a picture and a summary
-$$($(1)_WORK)/%.def: $$($(1)_RESULTS)/%.odb $(FLOW_DIR)/common/export.tcl
+$$($(1)_WORK)/%.def: $$($(1)_RESULTS)/%.odb $(FLOW_EXPORT_STAMP)
 	env ODB_FILE=$$< DEF_FILE=$$@ VERILOG_FILE=$$(@:.def=.v) \
 	  $(PNR_CMD) $(FLOW_DIR)/common/export.tcl > $$(@:.def=.export.log) 2>&1 \
 	  || (tail -n 20 $$(@:.def=.export.log); exit 1)
 	$(PYTHON) $(FLOW_DIR)/common/cell_count.py --stage $$* $$(@:.def=.v) $$(@:.def=.cells.txt)
 
-$$($(1)_WORK)/%.png: $$($(1)_WORK)/%.def $(FLOW_DIR)/common/picture.tcl
+$$($(1)_WORK)/%.png: $$($(1)_WORK)/%.def $(FLOW_PICTURE_STAMP)
 	env QT_QPA_PLATFORM=offscreen DEF_FILE=$$< IMAGE_FILE=$$@ \
 	  LEF_FILES="$(ASAP7_LEFS) $$($(1)_SRAM_LEFS)" \
 	  $(OPENROAD) -exit -no_splash $(FLOW_DIR)/common/picture.tcl > $$(@:.png=.picture.log) 2>&1 \
@@ -111,20 +132,20 @@ $$($(1)_WORK)/%.png: $$($(1)_WORK)/%.def $(FLOW_DIR)/common/picture.tcl
 
 # Block views for the parent: LEF and parasitics from the final layout, then one timing view
 # for each corner, in a session of its own, from the constraints without their driving cells
-$$($(1)_RESULTS)/$(1).lef $$($(1)_RESULTS)/6_final.spef &: $$($(1)_RESULTS)/6_final.odb $(FLOW_DIR)/common/abstract.tcl
+$$($(1)_RESULTS)/$(1).lef $$($(1)_RESULTS)/6_final.spef &: $$($(1)_RESULTS)/6_final.odb $(FLOW_ABSTRACT_STAMP)
 	env VIEW=layout LIB_FILES="$$(call asap7_libs,SS) $$($(1)_SRAM_LIBS)" ODB_FILE=$$< \
 	  LEF_FILE=$$($(1)_RESULTS)/$(1).lef SPEF_FILE=$$($(1)_RESULTS)/6_final.spef \
 	  RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
 	  $(PNR_CMD) $(FLOW_DIR)/common/abstract.tcl > $$($(1)_LOGS)/7_abstract_layout.log 2>&1 \
 	  || (tail -n 20 $$($(1)_LOGS)/7_abstract_layout.log; exit 1)
 
-$$($(1)_RESULTS)/$(1)_abstract.sdc: $$($(1)_SDC)
-	cat $$^ | grep -v '^ *set_driving_cell' > $$@
+$$($(1)_RESULTS)/$(1)_abstract.sdc: $$($(1)_SDC_STAMP)
+	cat $$($(1)_SDC) | grep -v '^ *set_driving_cell' > $$@
 
 $$($(1)_RESULTS)/$(1)_slow.lib: ASAP7_CORNER = SS
 $$($(1)_RESULTS)/$(1)_fast.lib: ASAP7_CORNER = FF
 $$($(1)_RESULTS)/$(1)_%.lib: $$($(1)_RESULTS)/6_final.odb $$($(1)_RESULTS)/6_final.spef \
-    $$($(1)_RESULTS)/$(1)_abstract.sdc $(FLOW_DIR)/common/abstract.tcl
+    $$($(1)_RESULTS)/$(1)_abstract.sdc $(FLOW_ABSTRACT_STAMP)
 	env VIEW=$$* LIB_FILES="$$(call asap7_libs,$$(ASAP7_CORNER)) $$($(1)_SRAM_LIBS)" ODB_FILE=$$< \
 	  SPEF_FILE=$$($(1)_RESULTS)/6_final.spef ABSTRACT_SDC=$$($(1)_RESULTS)/$(1)_abstract.sdc \
 	  TIMING_FILE=$$@ $(PNR_CMD) $(FLOW_DIR)/common/abstract.tcl > $$($(1)_LOGS)/7_abstract_$$*.log 2>&1 \

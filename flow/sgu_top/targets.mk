@@ -29,9 +29,9 @@ endif
 # The placeholder takes the outline from the partition's own settings.
 sgu_top_PARTITION_OUTLINE = $(shell sed -n 's/^export DIE_AREA *= *//p' $(FLOW_DIR)/sgu_partition/config.mk)
 
+sgu_top_PLACEHOLDER_STAMP := $(call stamp,placeholder,$(FLOW_DIR)/sgu_top/partition_placeholder.py $(FLOW_DIR)/sgu_partition/config.mk)
 $(sgu_top_PLACEHOLDER)/sgu_partition.lef $(sgu_top_PLACEHOLDER)/sgu_partition.lib &: \
-    $(FLOW_DIR)/sgu_top/partition_placeholder.py $(FLOW_DIR)/sgu_partition/config.mk \
-    $(sgu_partition_WORK)/synth/sgu_partition.v
+    $(sgu_top_PLACEHOLDER_STAMP) $(sgu_partition_WORK)/synth/sgu_partition.v
 	mkdir -p $(sgu_top_PLACEHOLDER)
 	$(PYTHON) $(FLOW_DIR)/sgu_top/partition_placeholder.py --verilog $(sgu_partition_WORK)/synth/sgu_partition.v \
 	  --width $(word 3,$(sgu_top_PARTITION_OUTLINE)) --height $(word 4,$(sgu_top_PARTITION_OUTLINE)) \
@@ -66,7 +66,7 @@ bumps-sgu_top: $(sgu_top_RESULTS)/2_floorplan.odb
 # partition's run writes only the slow and fast views. This one comes from the same layout.
 sgu_top_PARTITION_TYPICAL_LIB = $(sgu_top_WORK)/partition_views/sgu_partition_typical.lib
 $(sgu_top_PARTITION_TYPICAL_LIB): $(sgu_partition_RESULTS)/6_final.odb $(sgu_partition_RESULTS)/6_final.spef \
-    $(sgu_partition_RESULTS)/sgu_partition_abstract.sdc $(FLOW_DIR)/common/abstract.tcl
+    $(sgu_partition_RESULTS)/sgu_partition_abstract.sdc $(FLOW_ABSTRACT_STAMP)
 	mkdir -p $(@D)
 	env VIEW=typical LIB_FILES="$(call asap7_libs,TT) $(sgu_partition_SRAM_LIBS)" ODB_FILE=$< \
 	  SPEF_FILE=$(sgu_partition_RESULTS)/6_final.spef ABSTRACT_SDC=$(sgu_partition_RESULTS)/sgu_partition_abstract.sdc \
@@ -91,8 +91,8 @@ sgu_top_ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
 sgu_top_ECO_SETUP_GUARD = 40
 sgu_top_ECO_PORT_BUFFER = BUFx12f_ASAP7_75t_L
 
-$(sgu_top_ECO)/5_route.odb $(sgu_top_ECO)/5_route.sdc &: $(sgu_top_RESULTS)/6_final.odb \
-    $(FLOW_DIR)/sgu_top/eco_hold.tcl $(sgu_top_SDC)
+sgu_top_ECO_STAMP := $(call stamp,sgu_top-eco,$(FLOW_DIR)/sgu_top/eco_hold.tcl $(sgu_top_SDC))
+$(sgu_top_ECO)/5_route.odb $(sgu_top_ECO)/5_route.sdc &: $(sgu_top_RESULTS)/6_final.odb $(sgu_top_ECO_STAMP)
 	mkdir -p $(sgu_top_ECO) $(sgu_top_ECO_LOGS)
 	env ODB_FILE=$< ECO_DIR=$(sgu_top_ECO) SDC_FILES="$(sgu_top_SDC)" \
 	  SLOW_LIB_FILES="$(call asap7_libs,SS) $(sgu_top_MACRO_LIBS) $(sgu_top_PARTITION_SLOW_LIB)" \
@@ -111,3 +111,27 @@ $(sgu_top_ECO)/6_final.odb $(sgu_top_ECO)/6_final.def $(sgu_top_ECO)/6_final.gds
 
 .PHONY: eco-sgu_top
 eco-sgu_top: $(sgu_top_ECO)/6_final.gds
+
+# GRID TRIALS
+# A grid script is tried on the floorplan before a layout is built on it: make grid-trial-sgu_top
+# GRID=file.tcl TRIAL=name. The drop comes from the macros' power alone, each partition at its
+# signed-off power (run p02) and each queue SRAM at its power in the top's run t03.
+GRID ?= $(FLOW_DIR)/sgu_top/pdn.tcl
+TRIAL ?= current
+sgu_top_TRIAL_POWER = sgu_partition:0.04014 fakeram7_64x256:0.0056
+sgu_top_TRIALS = $(sgu_top_WORK)/grid_trials
+sgu_top_BUMP_PITCH = $(shell sed -n 's/^export BUMP_PITCH *= *//p' $(FLOW_DIR)/sgu_top/config.mk)
+sgu_top_BUMP_PAD = $(shell sed -n 's/^export BUMP_PAD *= *//p' $(FLOW_DIR)/sgu_top/config.mk)
+
+.PHONY: grid-trial-sgu_top
+grid-trial-sgu_top: $(sgu_top_RESULTS)/2_floorplan.odb
+	mkdir -p $(sgu_top_TRIALS)
+	env ODB_FILE=$(sgu_top_RESULTS)/2_3_floorplan_tapcell.odb PDN_TCL=$(abspath $(GRID)) PROJECT_FLOW=$(FLOW_DIR) \
+	  BUMP_PITCH=$(sgu_top_BUMP_PITCH) BUMP_PAD=$(sgu_top_BUMP_PAD) BUMPS_FILE=$(sgu_top_TRIALS)/$(TRIAL).bumps.toml DEF_FILE=$(sgu_top_TRIALS)/$(TRIAL).def \
+	  $(PNR_CMD) $(PROJECT_ROOT)/scripts/grid_trial_build.tcl > $(sgu_top_TRIALS)/$(TRIAL).grid.log 2>&1 \
+	  || (tail -n 20 $(sgu_top_TRIALS)/$(TRIAL).grid.log; exit 1)
+	env LEF_FILES="$(ASAP7_LEFS) $(sgu_top_SRAM_LEFS)" DEF_FILE=$(sgu_top_TRIALS)/$(TRIAL).def \
+	  BUMPS_FILE=$(sgu_top_TRIALS)/$(TRIAL).bumps.toml INSTANCE_POWER="$(sgu_top_TRIAL_POWER)" \
+	  $(OPENROAD) -exit -no_splash -threads $(THREADS) $(PROJECT_ROOT)/scripts/grid_trial_drop.tcl \
+	  > $(sgu_top_TRIALS)/$(TRIAL).drop.log 2>&1 || (tail -n 20 $(sgu_top_TRIALS)/$(TRIAL).drop.log; exit 1)
+	grep -E "^Net|^Percentage drop" $(sgu_top_TRIALS)/$(TRIAL).drop.log
