@@ -4,7 +4,7 @@ GATESYN ?= gatesyn
 LAYPNR ?= $(shell command -v laypnr)
 POPPY ?= poppy
 EQCHECK ?= eqcheck
-THREADS ?= 8
+THREADS ?= 6
 
 # SYNTHESIS
 # The script reads SYNTH_TOP, SYNTH_FILES, SYNTH_LIBRARY_DIRS, SYNTH_LIBS, SYNTH_LEFS,
