@@ -40,12 +40,13 @@ sgu_partition_TEST_HOLD = scan_en:0
 # A stage is redone when the content of its sources changes, not their dates, which a checkout
 # sets anew. $(call stamp,NAME,FILES) gives a file in build/stamps named by the digest of FILES
 # and holding each file's digest. It is written only when no file of that name exists, so
-# content seen before keeps its old stamp. Rules name the stamp in place of the sources.
+# content seen before keeps its old stamp. A file that does not exist yet is left out. Rules
+# name the stamp in place of the sources.
 STAMPS = $(BUILD_ROOT)/stamps
-stamp_digests = (cd $(PROJECT_ROOT) && sha256sum $(sort $(patsubst $(PROJECT_ROOT)/%,%,$(2))))
-stamp = $(shell mkdir -p $(STAMPS) && digest=$$($(call stamp_digests,$(1),$(2)) | sha256sum | cut -c1-16) \
-  && { [ -f $(STAMPS)/$(1).$$digest ] || $(call stamp_digests,$(1),$(2)) > $(STAMPS)/$(1).$$digest; } \
-  && echo $(STAMPS)/$(1).$$digest)
+stamp_digests = (cd $(PROJECT_ROOT) && sha256sum $(sort $(patsubst $(PROJECT_ROOT)/%,%,$(2))) 2>/dev/null)
+stamp = $(shell mkdir -p $(STAMPS); digest=$$($(call stamp_digests,$(1),$(2)) | sha256sum | cut -c1-16); \
+  [ -f $(STAMPS)/$(1).$$digest ] || $(call stamp_digests,$(1),$(2)) > $(STAMPS)/$(1).$$digest; \
+  echo $(STAMPS)/$(1).$$digest)
 
 FLOW_EXPORT_STAMP := $(call stamp,export,$(FLOW_DIR)/common/export.tcl $(FLOW_DIR)/common/cell_count.py)
 FLOW_PICTURE_STAMP := $(call stamp,picture,$(FLOW_DIR)/common/picture.tcl)
@@ -57,7 +58,10 @@ FLOW_OWN_SCRIPTS = $(addprefix $(FLOW_DIR)/common/,export.tcl cell_count.py pict
 
 # LEVEL RULES
 # $(1) is the level. Each level has flow/LEVEL/config.mk and works in build/LEVEL.
+# Synthesis and layout results depend on the thread count, so each level keeps the count
+# that its recorded layout was built at (LEVEL_THREADS).
 define level_rules
+$(1)_THREADS ?= $(THREADS)
 $(1)_WORK = $(BUILD_ROOT)/$(1)
 $(1)_RESULTS = $$($(1)_WORK)/results/asap7/$(1)/base
 $(1)_LOGS = $$($(1)_WORK)/logs/asap7/$(1)/base
@@ -72,7 +76,7 @@ $(1)_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$$($(1)_WORK) \
   PROJECT_FLOW=$(FLOW_DIR) FLOW_SDC=$$($(1)_RESULTS)/1_2_yosys.sdc \
   SYNTH_NETLIST_FILES=$$($(1)_WORK)/synth/$(1).v \
-  OPENROAD_EXE=$(PNR_EXE) PNR_CTS_SKEW_OPTION='$(PNR_CTS_SKEW_OPTION)' NUM_CORES=$(THREADS) DONT_USE_CELLS='$(ASAP7_DONT_USE)' $(ORFS_ARGS)
+  OPENROAD_EXE=$(PNR_EXE) PNR_CTS_SKEW_OPTION='$(PNR_CTS_SKEW_OPTION)' NUM_CORES=$$($(1)_THREADS) DONT_USE_CELLS='$(ASAP7_DONT_USE)' $(ORFS_ARGS)
 
 # Synthesis
 $$($(1)_WORK)/synth/$(1).v: $$($(1)_SOURCE_STAMP)
@@ -81,7 +85,7 @@ $$($(1)_WORK)/synth/$(1).v: $$($(1)_SOURCE_STAMP)
 	  SYNTH_LIBS="$$(call asap7_libs,SS) $$($(1)_SRAM_LIBS)" \
 	  SYNTH_LEFS="$(ASAP7_LEFS) $$($(1)_SRAM_LEFS)" SYNTH_DONT_USE="$(ASAP7_SYNTH_DONT_USE)" \
 	  SYNTH_SDC="$$($(1)_SDC)" SYNTH_STAGES=$$($(1)_WORK)/synth/stages \
-	  SYNTH_REPORTS=$$($(1)_WORK)/synth/reports SYNTH_NETLIST=$$@.new SYNTH_THREADS=$(THREADS) \
+	  SYNTH_REPORTS=$$($(1)_WORK)/synth/reports SYNTH_NETLIST=$$@.new SYNTH_THREADS=$$($(1)_THREADS) \
 	  $(SYNTH_CMD) > $$($(1)_WORK)/synth/synth.log 2>&1 || (tail -n 30 $$($(1)_WORK)/synth/synth.log; exit 1)
 	cat $$($(1)_WORK)/synth/reports/synth_results.txt
 	$(PYTHON) $(FLOW_DIR)/common/cell_count.py --stage synth $$@.new $$($(1)_WORK)/synth/cells.txt

@@ -37,6 +37,7 @@ $(sgu_top_PLACEHOLDER)/sgu_partition.lef $(sgu_top_PLACEHOLDER)/sgu_partition.li
 	  --width $(word 3,$(sgu_top_PARTITION_OUTLINE)) --height $(word 4,$(sgu_top_PARTITION_OUTLINE)) \
 	  --lef $(sgu_top_PLACEHOLDER)/sgu_partition.lef --lib $(sgu_top_PLACEHOLDER)/sgu_partition.lib
 
+sgu_top_THREADS ?= 8
 $(eval $(call level_rules,sgu_top))
 
 # The partition's views join the SRAM's in synthesis, pictures and the layout flow.
@@ -45,13 +46,10 @@ sgu_top_SRAM_LEFS += $(sgu_top_PARTITION_LEF)
 sgu_top_ORFS += PARTITION_LEF=$(sgu_top_PARTITION_LEF) \
   PARTITION_SLOW_LIB=$(sgu_top_PARTITION_SLOW_LIB) PARTITION_FAST_LIB=$(sgu_top_PARTITION_FAST_LIB) \
   PARTITION_GDS=$(sgu_top_PARTITION_GDS)
-$(sgu_top_WORK)/synth/sgu_top.v: $(sgu_top_PARTITION_LEF) $(sgu_top_PARTITION_SLOW_LIB) $(sgu_top_WORK)/partition_views.txt
-
 # The synthesized database keeps the partition's master, pins and supply straps included, so a
-# change to other views must redo synthesis even where the new files are older than the netlist.
-sgu_top_VIEW_NAMES = $(sgu_top_PARTITION_LEF) $(sgu_top_PARTITION_SLOW_LIB) $(sgu_top_PARTITION_FAST_LIB)
-$(shell mkdir -p $(sgu_top_WORK) && echo '$(sgu_top_VIEW_NAMES)' | cmp -s - $(sgu_top_WORK)/partition_views.txt \
-  || echo '$(sgu_top_VIEW_NAMES)' > $(sgu_top_WORK)/partition_views.txt)
+# change to the views must redo synthesis, also where the new files are older than the netlist.
+sgu_top_VIEWS_STAMP := $(call stamp,sgu_top-views,$(sgu_top_PARTITION_LEF) $(sgu_top_PARTITION_SLOW_LIB) $(sgu_top_PARTITION_FAST_LIB))
+$(sgu_top_WORK)/synth/sgu_top.v: $(sgu_top_PARTITION_LEF) $(sgu_top_PARTITION_SLOW_LIB) $(sgu_top_VIEWS_STAMP)
 
 # The top's placement runs through detailed placement.
 place-sgu_top: dplace-sgu_top
@@ -92,6 +90,7 @@ sgu_top_ECO_SETUP_GUARD = 40
 sgu_top_ECO_PORT_BUFFER = BUFx12f_ASAP7_75t_L
 
 sgu_top_ECO_STAMP := $(call stamp,sgu_top-eco,$(FLOW_DIR)/sgu_top/eco_hold.tcl $(sgu_top_SDC))
+$(sgu_top_ECO)/5_route.odb $(sgu_top_ECO)/5_route.sdc: THREADS = $(sgu_top_THREADS)
 $(sgu_top_ECO)/5_route.odb $(sgu_top_ECO)/5_route.sdc &: $(sgu_top_RESULTS)/6_final.odb $(sgu_top_ECO_STAMP)
 	mkdir -p $(sgu_top_ECO) $(sgu_top_ECO_LOGS)
 	env ODB_FILE=$< ECO_DIR=$(sgu_top_ECO) SDC_FILES="$(sgu_top_SDC)" \
