@@ -86,8 +86,9 @@ foreach bterm [$block getBTerms] {
 # HOLD REPAIR
 # repair_timing drops the extracted parasitics of each net that it edits, so every path that it
 # buffers looks faster than it is: here it took 2,143 buffers for 79 endpoints. Instead, each
-# endpoint under the margin gets one delay cell ahead of its pin, chosen from the extracted
-# timing before any edit, where setup at the slow corner leaves room for it.
+# endpoint under the margin gets a chain of delay cells ahead of its pin, one for every
+# ECO_HOLD_CELL_DELAY ps that it lacks, chosen from the extracted timing before any edit, where
+# setup at the slow corner leaves room for it.
 set hold_cell $::env(ECO_HOLD_CELL)
 set short_pins {}
 foreach path [sta::find_timing_paths -path_delay min -corner fast -group_path_count 10000 \
@@ -109,10 +110,13 @@ foreach path [sta::find_timing_paths -path_delay min -corner fast -group_path_co
 
 set patch 0
 foreach {name hold} $short_pins {
-  incr patch
-  insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $name] \
-    -buffer_name eco_hold_$patch -net_name eco_hold_net_$patch
-  puts "hold patch: eco_hold_$patch ahead of $name, hold slack $hold"
+  set cells [expr {max(1, int(ceil(($::env(ECO_HOLD_MARGIN) - $hold) / $::env(ECO_HOLD_CELL_DELAY))))}]
+  for {set cell 0} {$cell < $cells} {incr cell} {
+    incr patch
+    insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $name] \
+      -buffer_name eco_hold_$patch -net_name eco_hold_net_$patch
+  }
+  puts "hold patch: $cells cells ahead of $name, hold slack $hold"
 }
 
 # PLACEMENT
