@@ -205,7 +205,8 @@ Each row was run on the design as it stands. Bench runs are the sign-off command
      -
    * - R7
      - Band of 136.62 um from the cut count; the top's global route leaves 73 gcell edges one
-       track over, which detailed routing clears (t01).
+       track over in t01 and 500 in t05 (M4 215, M6 187, M2 83, at the band's centre below the
+       queue SRAM row), which detailed routing clears with no violation.
      - Global route without overflow.
    * - R8
      - First synthesis counted in r01: partition 16,602, top 47,469. The top's tree and repair
@@ -218,10 +219,11 @@ Each row was run on the design as it stands. Bench runs are the sign-off command
      -
    * - R10
      - Static IR on the power-virus activity: partition 0.28% (p02), within its 0.4% share. Top
-       VDD 3.82% and VSS 4.03% (t03), over its 2.0% share, worst at the partitions' supply pins.
-     - The top's drop is open: the grid over the partitions is to be strengthened (the maps of
-       run t03 put the worst drop where each partition's current enters), and the strap and via
-       record is not made yet.
+       VDD 1.10% and VSS 1.15% (t05), within its 2.0% share, after M7 pairs over the
+       partitions, full V6 arrays onto their pins and a mesh at twice the density. The strap
+       and via record with each trial's figures is run t05. At 1.25 times power with both
+       levels added, 1.25 x (1.15 + 0.28) = 1.8%, within 3%.
+     -
    * - S1
      - ``ordering`` passes the second-review cases (gather and scatter-add form); the bank
        pipeline model covers them.

@@ -107,3 +107,12 @@ first column gives the lines it comes from. Area is the die.
      - incremental, 0 after detailed route
      - not run
      - 86,507 (284.04 x 304.56)
+   * - t05 grid over the partitions, registered retirement
+     - top
+     - GDS, whole sign-off (FAIL on levels only)
+     - +35.4
+     - 0
+     - +3.8
+     - 500 at global route, 0 after detailed route
+     - 0
+     - 86,507 (284.04 x 304.56)

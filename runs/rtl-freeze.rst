@@ -1,0 +1,69 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit ``fb9559c``. Every file in ``rtl/`` and ``rtl/macros/`` is as it
+stands there, and ``sha256sum rtl/*.sv rtl/macros/*.sv | sha256sum`` gives
+``3dcd23e7d891bba87199e3bb762e4fbfecaabd3b4505c88db7d005d3ecd11eb2``. The partition's RTL has
+not changed since commit ``a1b9651``, on which its signed-off layout (run p02) was built.
+
+A later change to the RTL needs a reason from a sign-off report, a review finding or a failing
+test, and is listed below with that reason and the run that covers it.
+
+Outline
+-------
+
+The partition's outline follows from 56% utilization of its core (the specification, section
+Partition). The die follows from two partitions across and two down, the vertical channel and
+the spine band, whose height comes from the cut count through a queue SRAM (the specification,
+sections Spine band and Die).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Measured in
+   * - Partition outline (width x height)
+     - 137.052 x 83.970 um, 11,508.3 um2
+     - p02 (utilization 55.9%)
+   * - Partition core
+     - 134.892 x 81.810 um, 11,035.5 um2 (1.08 um for pins at every edge)
+     - p02
+   * - Spine band height
+     - 136.62 um (506 rows), from a cut of about 2,000 nets at half of the M4 and M6 tracks
+     - floorplan
+   * - Vertical channel between the partition columns
+     - 9.936 um (at most 10 um)
+     - floorplan holder
+   * - Die outline (width x height)
+     - 284.04 x 304.56 um, from 2 x 137.052 + 9.936 and 2 x 83.97 + 136.62
+     - t05
+   * - Die area
+     - 86,507 um2 (0.0865 mm2)
+     - t05
+
+These figures can join the specification's limits as the outline of each level.
+
+Changes after the first full pass
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+     - Covered by
+   * - ``5c9a577``
+     - no APB access is performed while the core is in reset
+     - the bench's ``reset_both`` run returned reset values with ``apb_slverr`` low
+     - bench run ``reset_both``, sign-off bench check
+   * - ``a1b9651``
+     - the RTL checks start at the first reset
+     - the checks judged a random start state before the first reset had acted on it
+     - sign-off bench and gate-level simulation checks
+   * - ``fb9559c``
+     - the return entry count takes the retirement one cycle late
+     - run t04: ``ret_ready`` reached the entry count and its limit compare in its own cycle
+       and kept 8.4 ps of setup margin behind a port buffer
+     - run t05: setup +35.4 ps, bench figures unchanged
