@@ -38,15 +38,13 @@ sgu_partition_TEST_HOLD = scan_en:0
 
 # CONTENT STAMPS
 # A stage is redone when the content of its sources changes, not their dates, which a checkout
-# sets anew. $(call stamp,NAME,FILES) gives a file in build/stamps named by the digest of FILES
-# and holding each file's digest. It is written only when no file of that name exists, so
-# content seen before keeps its old stamp. A file that does not exist yet is left out. Rules
-# name the stamp in place of the sources.
+# sets anew. $(call stamp,NAME,FILES) gives build/stamps/NAME, which lists the digest of each of
+# FILES and is written again only when one of them differs from the last list. A file that does
+# not exist yet is left out. Rules name the stamp in place of the sources.
 STAMPS = $(BUILD_ROOT)/stamps
 stamp_digests = (cd $(PROJECT_ROOT) && sha256sum $(sort $(patsubst $(PROJECT_ROOT)/%,%,$(2))) 2>/dev/null)
-stamp = $(shell mkdir -p $(STAMPS); digest=$$($(call stamp_digests,$(1),$(2)) | sha256sum | cut -c1-16); \
-  [ -f $(STAMPS)/$(1).$$digest ] || $(call stamp_digests,$(1),$(2)) > $(STAMPS)/$(1).$$digest; \
-  echo $(STAMPS)/$(1).$$digest)
+stamp = $(shell mkdir -p $(STAMPS); $(call stamp_digests,$(1),$(2)) | cmp -s - $(STAMPS)/$(1) \
+  || $(call stamp_digests,$(1),$(2)) > $(STAMPS)/$(1); echo $(STAMPS)/$(1))
 
 FLOW_EXPORT_STAMP := $(call stamp,export,$(FLOW_DIR)/common/export.tcl $(FLOW_DIR)/common/cell_count.py)
 FLOW_PICTURE_STAMP := $(call stamp,picture,$(FLOW_DIR)/common/picture.tcl)
