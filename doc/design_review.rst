@@ -219,10 +219,10 @@ Each row was run on the design as it stands. Bench runs are the sign-off command
      -
    * - R10
      - Static IR on the power-virus activity: partition 0.28% (p02), within its 0.4% share. Top
-       VDD 1.10% and VSS 1.15% (t05), within its 2.0% share, after M7 pairs over the
+       VDD 1.10% and VSS 1.22% (t06), within its 2.0% share, after M7 pairs over the
        partitions, full V6 arrays onto their pins and a mesh at twice the density. The strap
        and via record with each trial's figures is run t05. At 1.25 times power with both
-       levels added, 1.25 x (1.15 + 0.28) = 1.8%, within 3%.
+       levels added, 1.25 x (1.22 + 0.28) = 1.9%, within 3%.
      -
    * - S1
      - ``ordering`` passes the second-review cases (gather and scatter-add form); the bank

@@ -668,8 +668,13 @@ Power grid and IR
 
 In the partition, M1 rails are tied to M5 and M6 straps, and the M6 straps are
 the partition's supply pins. The SRAMs' M4 supply pins are reached by the M5
-straps. The top uses the same grid in the band, adds M7 straps over the whole
-die that land on every partition's M6 pins, and meshes on M8 and M9. Bumps on
+straps. The top uses the same grid in the band, with M7 straps every 10.8 um
+a net. Over each partition a grid of its own takes M7: pairs of 0.544 um
+straps (VDD and VSS, 0.072 um apart) every 2.7 um, one pair straddling the
+partition's vertical centre line, joined to its M6 pins by 7 x 3-cut V6
+arrays. The M8 and M9 meshes carry 1.4 um straps, both nets alternating every
+2.5 um, so that four straps of each net lie under every pad. Run t05 records
+how each of these was chosen. Bumps on
 a 50 um pitch cover the whole die, VDD and VSS in a checkerboard, so each
 rail's bumps are 71 um apart on the diagonal. Each bump feeds the M9 straps
 under a 20 um square pad, and these feed points are the sources for IR

@@ -116,3 +116,21 @@ first column gives the lines it comes from. Area is the die.
      - 500 at global route, 0 after detailed route
      - 0
      - 86,507 (284.04 x 304.56)
+   * - t06 hold ECO sized for flat timing
+     - top
+     - GDS, SIGNOFF PASS
+     - +37.2
+     - 0
+     - +11.9
+     - 500 at global route, 0 after detailed route
+     - 0
+     - 86,507 (284.04 x 304.56)
+   * - s01 make signoff from a clean checkout
+     - both
+     - GDS, SIGNOFF PASS at both levels, every own check
+     - +16.9; +37.2
+     - 0
+     - +4.7; +11.9
+     - as p02 and t06
+     - 0
+     - as p02 and t06

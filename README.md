@@ -6,38 +6,41 @@ built in ASAP7 for 1.06 GHz (943 ps) at the slow corner, as four hardened partit
 (`sgu_partition`, eight banks each) at the corners of a top (`sgu_top`) whose spine holds the
 request queue, address generation, slot arbitration, return assembly and the APB registers.
 
-![Top layout, routed (run t01): four partitions at the corners, the queue SRAM row and logic in the spine](runs/sgu_top.png)
+![Top layout, routed (run t06): four partitions at the corners, the queue SRAM row and logic in the spine](runs/sgu_top.png)
 
-**Status: not signed off.** The partition `sgu_partition` is signed off (SIGNOFF PASS, run p02).
-The top `sgu_top` is laid out to GDS. Its whole sign-off run (t03) passes every check but the
-static IR drop and three that the configuration and the ECO stage have since mended (run t04).
-The open items are listed below and in `signoff/pending`.
+**Status: both levels signed off.** The partition `sgu_partition` is signed off (SIGNOFF PASS, run p02, repeated
+on the same layout with the frozen RTL). The top `sgu_top` is signed off (SIGNOFF PASS, run t06), and `make signoff` rebuilds both levels from
+a clean checkout and passes every step (run s01). The RTL is frozen at commit
+`fb9559c` (`runs/rtl-freeze.rst`). The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
-The partition's figures come from run p02 on a layout of the RTL at commit `a1b9651`, the top's
-from run t03, and its timing from run t04b, on a layout of the same RTL, and the bench figures from the sign-off command's bench
-check at commit `65ebfeb`. Each run's record is in `runs/`.
+The partition's figures come from run p02 on a layout of the RTL at commit `a1b9651`, whose
+partition RTL the frozen RTL keeps unchanged. The top's come from run t06, the whole sign-off of
+the layout of commit `3800c23` (RTL `fb9559c`), and the own checks' from run s01, `make signoff`
+from a clean checkout of commit `33e069e`, which rebuilt both layouts bit for bit. Each run's
+record is in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock 943 ps, setup at SS | slack at least 0 | partition +16.9 ps; top +8.4 ps | p02; t04b |
-| Hold at FF and SS | slack at least 0 | partition +4.7 ps; top +2.9 ps | p02; t04b |
-| Flat timing across the hierarchy, both modes | slack at least 0 | setup +17.4 ps at SS, hold +1.4 ps at FF (own script) | t03 layout |
-| Scan shift mode, 10 ns | slack at least 0 | setup partition +2.7 ns, top +4.6 ns | p02; t03 |
+| Core clock 943 ps, setup at SS | slack at least 0 | partition +16.9 ps; top +37.2 ps | p02; t06 |
+| Hold at FF and SS | slack at least 0 | partition +4.7 ps; top +11.9 ps at FF | p02; t06 |
+| Flat timing across the hierarchy, both modes | slack at least 0 | top setup +46.2 ps at SS, hold +8.3 ps at FF; partition setup +16.8 ps, hold +5.9 ps (own script) | s01 |
+| Scan shift mode, 10 ns | slack at least 0 | setup partition +2.7 ns, top +4.57 ns | p02; t06 |
 | Gather throughput | at most 1.0 cycles a vector | 1.0 | bench |
 | Scatter-add throughput | at most 2.0 cycles a vector | 2.0 | bench |
 | Updates to one bin | at most 1.0 cycles an update | 1.0, also at depths 4 and 12 | bench, `make depth` |
 | Gather latency from the queue head | at most 12 cycles | 8 (12 from the handshake) | bench |
-| Static IR drop at 1.0 times power-virus power | partition 0.4%, top 2.0% | partition 0.28%; top **3.82% VDD, 4.03% VSS** | p02; t03 |
-| Same at 1.25 times, both levels added | at most 3% | **5.4%** (VSS) | p02 and t03 |
-| SLVT share of cells | at most 32% | 3.1% | hierarchy totals |
+| Static IR drop at 1.0 times power-virus power | partition 0.4%, top 2.0% | partition 0.28%; top 1.10% VDD, 1.22% VSS | p02; t06 |
+| Same at 1.25 times, both levels added | at most 3% | 1.25 x (1.22 + 0.28) = 1.9% (VSS) | p02 and t06 |
+| SLVT share of cells | at most 32% | 3.2% | s01 hierarchy totals |
 | Partition utilization | 56% | 55.9% | p02 |
 | Channels between partitions | at most 10 um | 9.94 um | floorplan holder |
-| Port registers against the mean clock arrival | within 47 ps | partition 18.3 ps, top 26.9 ps (own script) | p02; t03 layout |
-| Standard cells | about 113,000 | 113,660 logic cells of every level; 143,561 placed with the tree, buffers and taps (4 x 19,719 + 64,685) | p02, t03 |
-| SRAM macros | 38 | 38 | hierarchy totals |
-| Power at the power-virus workload (TT) | estimate only | partition 40.1 mW; whole unit 222.8 mW | p02; t03 |
+| Port registers against the mean clock arrival | within 47 ps | partition 18.3 ps, top 22.8 ps at SS (own script) | s01 |
+| Standard cells | about 113,000 | 113,107 logic cells of every level (sign-off's all_levels_cells); 143,412 placed with the tree, buffers and taps (4 x 19,719 + 64,536) | s01 |
+| SRAM macros | 38 | 38 | s01 hierarchy totals |
+| Power at the power-virus workload (TT) | estimate only | partition 40.1 mW; whole unit 223.2 mW | p02; t06 |
+| Die | fixed at RTL freeze | 284.04 x 304.56 um (0.0865 mm2); partition 137.052 x 83.97 um | t06; p02 |
 
 ## Closed and open
 
@@ -50,40 +53,50 @@ Closed:
   of lines and branches covered, mutants caught above the bars at both levels (28 of 30 and 20
   of 20 in the partition's draw, 29 of 30 and 20 of 20 at the top).
 - `BANK_QUEUE_DEPTH` set to 4 from the first synthesis (run r01).
+- RTL freeze at commit `fb9559c`, with the partition and die outlines (`runs/rtl-freeze.rst`).
 - The partition, signed off (p02).
-- The top to GDS, with hold closed by a scripted ECO on the routed database (t02, t03).
+- The top's grid over the partitions, judged by grid trials on the floorplan and recorded strap by
+  strap (t05): static drop from 3.82% and 4.03% to 1.10% and 1.22% (t06).
+- The top, signed off (t06), after the return entry count was given the registered retirement
+  (commit `fb9559c`) and the hold ECO was sized for flat timing.
 - Own checks at both levels: scan shift through every chain, the four-state reset check, flat
   timing across the hierarchy, port register skew, cells, macros and SLVT share, floorplan and
   scan targets.
+- `make signoff` from a clean checkout (s01): both layouts rebuilt bit for bit, both sign-off runs PASS, every own check
+  passes and fails on its bad input, 41 minutes.
+- Make redoes a stage when the content of its sources changes (stamp files of digests), and each
+  level keeps the thread count of its recorded layout, so a rebuild gives the same layout.
 
 Open:
 
-- Top static IR drop: 3.82% and 4.03% against the 2.0% share (t03). The SRAMs count their
-  Liberty's internal power on top of the specification's SRAM power, and the grid over the
-  partitions is not yet strengthened. The IR maps are in `runs/` (the worst drop sits where each
-  partition's current enters the top's grid); no strap record yet.
-- The top's sign-off figures are not recorded in `runs/signoff.csv` (no run has passed).
-- The top's structure, crossings and port-buffer misses of t03 are mended in the configuration
-  and the ECO stage and pass in runs t04a and t04b; a whole run on that layout has not been made.
-- `ret_ready` keeps only 8.4 ps of setup margin, because the return entry count takes it in the
-  same cycle; the count should take the registered retirement (an RTL change).
-- Global routing of the top ends with 73 gcell edges one track over capacity, which the detailed
-  router cleared.
-- RTL freeze is not declared, and `make signoff` has not yet been run end to end from a clean
-  checkout.
+- Nothing in `signoff/pending`. The limits' SRAM power (`macro_mw`) adds to each SRAM's Liberty
+  power, as noted under known weaknesses, which we read as a stricter reading of the
+  specification's SRAM power and not as a misstated limit.
 
 Known weaknesses:
 
-- The top holds 5,355 hold buffers, 4,099 of them on request port inputs, from the 0 ps minimum
-  input delay of the port budgets (t01).
+- Global routing of the top ends with 500 gcell edges over capacity by one track (M4, M6 and M2,
+  at the band's centre below the queue SRAM row), which the detailed router clears with no
+  violation. A placement density of 0.40 left 90, but cost 24 ps of setup after the ECO, so the
+  top stays at 0.45 (t05).
+- The repair after the top's tree inserts 2,598 hold buffers on 1,124 endpoints, most on request
+  port inputs, from the 0 ps minimum input delay of the port budgets, and the ECO adds 1,078
+  delay cells on 1,041 endpoints so that flat timing also meets hold (t06).
 - The partition's SRAM clocks run 29 to 37 ps ahead of its registers at FF, short of the planned
   60 ps; no SRAM input needs a hold buffer there (p01).
+- Each bank SRAM counts its Liberty's internal power (about 3 mW) on top of the specification's
+  1.0 mW for IR, so the IR figures rest on about four times the SRAM power that the
+  specification takes.
+- The sign-off drop analysis draws each partition's current from the middle of its M6 supply
+  pins, and the top's grid is placed for that (t05); a partition drawing its current along the
+  whole of each pin would see a lower drop.
 - Three mutants survive: a bank queue entry's clock gate and the second result entry's clock gate
   on the wrong edge, which no port can see under the credit and result-room rules, and the return
   arbiter's fairness, which the specification leaves open.
 - The RTL checks are armed by a simulation-only flag with a start value, so that runs from a random
   start state are judged only after the first reset.
-- The make flow redoes a stage when an input's date changes, not only its content.
+- The DRC deck runs on a sample of the die's windows (180 of 899 at the top), as the sign-off
+  command draws them.
 
 ## Building and testing
 
@@ -103,6 +116,7 @@ scan holder. Other targets:
 | `make depth` | the throughput run at `BANK_QUEUE_DEPTH` 4 and 12 |
 | `make finish-sgu_partition`, `make finish-sgu_top SGU_PARTITION_VIEWS=layout` | a level to GDS |
 | `make abstract-sgu_partition` | the partition's LEF and Liberty views for the top |
+| `make grid-trial-sgu_top GRID=file.tcl TRIAL=name` | the top's static drop for a grid script on the floorplan, from the macros' power alone |
 
 Required tools, all installed on the build machine: the sign-off command `signoff` (the project's
 sign-off; only SIGNOFF PASS signs a level off), OpenROAD-flow-scripts with the ASAP7 platform,
