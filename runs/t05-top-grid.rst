@@ -161,6 +161,10 @@ What failed and what is open
   M2 to M6 there as they were, so we take the rise for a new placement of the changed
   netlist. The detailed router cleared every edge with no violation. It is listed as a
   weakness.
+* A lower placement density was tried against that overflow, to global route on four threads:
+  500 edges at the set 0.45, 90 at 0.40 and 124 at 0.36, the tightest spot at (191.5, 124.3) um
+  in each. Built to GDS on eight threads, 0.40 also routed with no violation, but the ECO read
+  setup at +17.9 ps in place of +42.2 ps, so the density stays at 0.45.
 * The DRC deck ran on 180 of the die's 899 windows, as the sign-off command draws them.
 * The IR maps (``runs/sgu_top.ir_VDD.png``, ``runs/sgu_top.ir_VSS.png``, red at 2%) show the
   partitions' entry points at about 1% and the band below 1% but for the west-edge port
