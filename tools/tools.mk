@@ -52,3 +52,10 @@ space := $(empty) $(empty)
 comma := ,
 comma_list = $(subst $(space),$(comma)$(space),$(strip $(1)))
 PYTHON ?= python3
+
+# BOUNDED RUNS
+# Simulation and timing runs that share the machine with other work keep to a set number of
+# threads (the activity and power steps of flow/activity.mk).
+BOUNDED_THREADS ?= 4
+SIM_BOUNDED_CMD = $(POPPY) sim --threads $(BOUNDED_THREADS) --build-threads $(BOUNDED_THREADS)
+STA_BOUNDED_CMD = $(LAYPNR) -exit -no_splash -threads $(BOUNDED_THREADS)
