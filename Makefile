@@ -11,6 +11,8 @@ include flow/flow.mk
 include flow/sgu_top/targets.mk
 include murphi/model.mk
 include tools/checks.mk
+include flow/views.mk
+include flow/activity.mk
 
 LEVELS := sgu_partition sgu_top
 

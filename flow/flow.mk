@@ -51,7 +51,7 @@ FLOW_PICTURE_STAMP := $(call stamp,picture,$(FLOW_DIR)/common/picture.tcl)
 FLOW_ABSTRACT_STAMP := $(call stamp,abstract,$(FLOW_DIR)/common/abstract.tcl)
 
 # Scripts that the make rules run themselves, and not the layout flow
-FLOW_OWN_SCRIPTS = $(addprefix $(FLOW_DIR)/common/,export.tcl cell_count.py picture.tcl abstract.tcl) \
+FLOW_OWN_SCRIPTS = $(addprefix $(FLOW_DIR)/common/,export.tcl cell_count.py picture.tcl abstract.tcl views.tcl sdc_readback.tcl) \
   $(addprefix $(FLOW_DIR)/sgu_top/,targets.mk eco_hold.tcl partition_placeholder.py)
 
 # LEVEL RULES
