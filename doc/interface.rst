@@ -273,6 +273,9 @@ requests meet on one word or one resource the outcome is as follows.
      - timing only
    * - collisions of a queue write and a queue read in one even or odd set
      - timing only
+   * - results of several banks of one partition for one slot
+     - timing only, each result delayed at most as section Partition rules
+       gives
 
 Returns
 =======
@@ -624,9 +627,15 @@ Partition rules
   requests that arrive in one cycle in slot order. Results follow from that
   order by the rules of section Ordering and conflicts.
 * A gather's result leaves on the slot on which the request came in, with the
-  request's lane and tag. Results of different banks may leave in any order.
-  No result is dropped, and the top must take every result in the cycle in
-  which it is offered.
+  request's lane and tag. No result is dropped, and the top must take every
+  result in the cycle in which it is offered.
+* Each slot takes one result per cycle from the banks of the partition,
+  chosen round-robin over the eight banks. A bank offers its oldest result
+  until it is taken. While it waits, every other bank has at most one result
+  taken on that slot, so a result waits at most one cycle for each other bank
+  that offers on the slot in that time. When all eight banks offer results
+  for one slot, a result therefore waits at most 7 cycles. Beyond this bound
+  the order of results from different banks is free.
 * A request on the pins in cycle t that finds its bank queue empty and can
   enter the bank pipeline at once sets ``credit_return`` for its bank in
   cycle t + 2, and for a gather its result appears on ``slot_rsp_*`` in cycle
