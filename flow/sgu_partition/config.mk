@@ -47,6 +47,9 @@ export MACRO_PLACE_HALO = 3.24 2.16
 
 # POWER GRID AND PINS
 export PDN_TCL = $(LEVEL_FLOW)/pdn.tcl
+# M5 straps every 2.7 um halve the rail length between via stacks. At 5.4 um the drop stood at
+# 0.28% of the partition's 0.4% share, in spots at the SRAM clock buffers and the slot ports.
+export CORE_M5_PITCH = 2.7
 export POST_PDN_TCL = $(LEVEL_FLOW)/pins.tcl
 
 # PLACEMENT
