@@ -35,18 +35,28 @@ export REMOVE_ABC_BUFFERS = 0
 
 # MACROS
 # Partitions at the corners, the queue SRAMs in one row across the middle of the band, each
-# set with its pin edges toward the centre.
+# set with its pin edges toward the centre. The east-west wires of the spine peak between the
+# two centre SRAMs (queue write data to every SRAM, read data to the head buffers, the issue
+# fan-out and the return data), and the centre SRAMs' pin edges cut M2 and M4 just there, so
+# the centre gap is as wide as the row allows (17.28 um, which left the global route 98
+# overflowed edges in place of 500), and no cells stand in the first 6.48 um in front of the
+# centre pin windows (74).
 export MACRO_PLACEMENT_TCL = $(LEVEL_FLOW)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(PROJECT_FLOW)/common/check_macros.tcl
-export SRAM_CENTRE_GAP = 12.96
+export SRAM_CENTRE_GAP = 17.28
 export SRAM_CHANNEL = 8.64
+export PIN_KEEPOUT_WIDTH = 6.48
+export PIN_KEEPOUT_HEIGHT = 30
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
 export MACRO_PLACE_HALO = 2.16 1.08
 export POST_TAPCELL_TCL = $(LEVEL_FLOW)/tapcell.tcl
 
 # POWER GRID, PINS AND BUMPS
+# Each M5 strap takes M3 and M4 tracks at every rail for its via stacks, which showed as
+# columns of overflowed gcells in the band, so the band keeps its 5.4 um M5 pitch.
 export PDN_TCL = $(LEVEL_FLOW)/pdn.tcl
+export CORE_M5_PITCH = 5.4
 export POST_PDN_TCL = $(LEVEL_FLOW)/post_pdn.tcl
 export BUMP_PITCH = 50
 export BUMP_PAD = 20
@@ -87,6 +97,8 @@ export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export MACRO_CLOCK_DELAY = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 6
+export CLOCK_BUFFER_PADDING = 10
+export PORT_BUFFER_PADDING = 4
 
 # ROUTING
 # Top signals up to M7. M8 and M9 carry only the supply mesh.

@@ -97,6 +97,28 @@ foreach set {even odd} {
     blockage $block 1 $x0 $y0 $x1 $y1
   }
 }
+# PIN KEEP-OUTS
+# The centre SRAMs' pins take every M4 track of their pin windows, so each pin's wire leaves on
+# M4 and turns to another layer only a few microns out, while east-west wires pass there on M2
+# and M6 alone. No cells stand in that first stretch in front of a window, so that their own
+# wires do not crowd it further.
+# The keep-out starts behind the end cells of the rows that are cut round the SRAM.
+set keepout $::env(PIN_KEEPOUT_WIDTH)
+set keepout_start [expr {$::env(MACRO_ROWS_HALO_X) + 0.54}]
+set keepout_top [expr {$row_bottom + $::env(PIN_KEEPOUT_HEIGHT)}]
+set keepout_bottom [expr {$row_bottom - $::env(MACRO_ROWS_HALO_Y)}]
+foreach {name side} {even0 left odd0 right} {
+  set box [[dict get $srams $name] getBBox]
+  if {$side eq "left"} {
+    set x0 [expr {[$box xMax] / double($dbu) + $keepout_start}]
+    set x1 [expr {[$box xMax] / double($dbu) + $keepout}]
+  } else {
+    set x1 [expr {[$box xMin] / double($dbu) - $keepout_start}]
+    set x0 [expr {[$box xMin] / double($dbu) - $keepout}]
+  }
+  blockage $block $dbu $x0 $keepout_bottom $x1 $keepout_top
+}
+
 blockage $block $dbu $centre_left 0 $centre_right $band_bottom
 blockage $block $dbu $centre_left $band_top $centre_right $die_height
 

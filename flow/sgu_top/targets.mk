@@ -130,6 +130,7 @@ sgu_top_BUMP_PAD = $(shell sed -n 's/^export BUMP_PAD *= *//p' $(FLOW_DIR)/sgu_t
 grid-trial-sgu_top: $(sgu_top_RESULTS)/2_floorplan.odb
 	mkdir -p $(sgu_top_TRIALS)
 	env ODB_FILE=$(sgu_top_RESULTS)/2_3_floorplan_tapcell.odb PDN_TCL=$(abspath $(GRID)) PROJECT_FLOW=$(FLOW_DIR) \
+	  CORE_M5_PITCH=$(shell sed -n 's/^export CORE_M5_PITCH *= *//p' $(FLOW_DIR)/sgu_top/config.mk) \
 	  BUMP_PITCH=$(sgu_top_BUMP_PITCH) BUMP_PAD=$(sgu_top_BUMP_PAD) BUMPS_FILE=$(sgu_top_TRIALS)/$(TRIAL).bumps.toml DEF_FILE=$(sgu_top_TRIALS)/$(TRIAL).def \
 	  $(PNR_CMD) $(PROJECT_ROOT)/scripts/grid_trial_build.tcl > $(sgu_top_TRIALS)/$(TRIAL).grid.log 2>&1 \
 	  || (tail -n 20 $(sgu_top_TRIALS)/$(TRIAL).grid.log; exit 1)
