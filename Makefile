@@ -5,6 +5,8 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
+# --release for the release bars, --record to add the figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 include tools/tools.mk
 include flow/flow.mk
@@ -64,9 +66,11 @@ depth:
 # own checks. Every step runs even when an earlier one fails, and the summary lists the failures.
 SIGNOFF_STEPS = \
   "partition layout|$(MAKE) finish-sgu_partition abstract-sgu_partition" \
-  "partition sign-off|$(SIGNOFF) run signoff/sgu_partition.toml -j $(SIGNOFF_JOBS)" \
+  "partition sign-off|$(SIGNOFF) run signoff/sgu_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
   "top layout|$(MAKE) finish-sgu_top eco-sgu_top SGU_PARTITION_VIEWS=layout" \
-  "top sign-off|$(SIGNOFF) run signoff/sgu_top.toml -j $(SIGNOFF_JOBS)" \
+  "top sign-off|$(SIGNOFF) run signoff/sgu_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
+  "IR hot spots|$(MAKE) ir-hot-spots SGU_PARTITION_VIEWS=layout" \
+  "hand-off views|$(MAKE) views views-check-fault SGU_PARTITION_VIEWS=layout" \
   "scan shift|$(MAKE) scan-shift-sgu_partition scan-shift-sgu_top" \
   "four-state reset|$(MAKE) four-state-sgu_partition four-state-sgu_top" \
   "flat timing|$(MAKE) flat-timing-sgu_partition flat-timing" \

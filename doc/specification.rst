@@ -703,9 +703,9 @@ the 2.4% is shared out:
      - 3.0%
 
 The top takes the larger share because it carries the whole current from
-sparse bumps. The power virus is estimated at 110 to 150 mW at TT, of which
-47 mW is SRAM (32 x 1.0 mW + 6 x 2.5 mW), which is 1.3 to 1.7 W/mm2 over the
-die. The partition's current travels only from the nearest M7 crossing down
+sparse bumps. The planning estimate of the power virus was 110 to 150 mW at TT, of which
+47 mW is SRAM (32 x 1.0 mW + 6 x 2.5 mW); the runs replaced it (run t06:
+223.2 mW, with each SRAM's Liberty power added to these figures). The partition's current travels only from the nearest M7 crossing down
 to its cells. The SRAM figures are estimates, since no characterized SRAM
 power exists.
 
@@ -713,6 +713,16 @@ Hot spots in the power-virus IR map are cleared by added straps and vias and
 by spreading clustered clock buffers, without losing slack. The straps take
 tracks from the congested band, so each change is recorded with its figures
 before and after.
+
+A hot spot is a window of 4 x 4 um whose mean static drop exceeds the median
+drop of the 1 um squares in the 8 um ring around it by more than 5% of the
+level's share above, and which holds a pin whose drop exceeds half of that
+share (1.0% at the top, 0.2% in the partition, at 1.0 times power-virus
+power). The window is smaller than the 5.4 um pitch of the band's M5 and M6
+straps, so it isolates one cluster of cells, and the ring's median is the
+local level of the grid. ``scripts/ir_hot_spots.py`` lists each spot with the
+cells inside it from the sign-off run's pin voltages, and fails while any
+stands.
 
 Timing budgets
 ==============
