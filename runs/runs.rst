@@ -134,3 +134,39 @@ first column gives the lines it comes from. Area is the die.
      - as p02 and t06
      - 0
      - as p02 and t06
+   * - t07 top global route trials (t1gap to t7dens)
+     - top
+     - global route
+     - -46.9 to +6.1 after the tree
+     - not read
+     - +7.2 to +8.4 after the tree
+     - 500 (t06) down to 74
+     - not routed
+     - 86,507 (284.04 x 304.56)
+   * - p03 partition rebuilt (M5 straps every 2.7 um), SIGNOFF PASS
+     - partition
+     - GDS, whole sign-off with ``--record``
+     - +39.4
+     - 0
+     - +7.9
+     - 19 at global route, 0 after detailed route
+     - 0
+     - 11,508 (137.052 x 83.97)
+   * - t07 top rebuilt (centre gap, keep-outs, buffer spacing), SIGNOFF PASS
+     - top
+     - GDS and hold ECO, whole sign-off with ``--record``
+     - +65.3
+     - 0
+     - +9.0
+     - 154 at global route, 0 after detailed route
+     - 0
+     - 86,507 (284.04 x 304.56)
+   * - release 1.0 (clean checkout, ``make signoff``, ``--release`` at both levels)
+     - both
+     - GDS, SIGNOFF PASS at the release bars, every own check
+     - +39.4; +65.3
+     - 0
+     - +7.9; +9.0
+     - as p03 and t07
+     - 0
+     - as p03 and t07
