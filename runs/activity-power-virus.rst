@@ -22,6 +22,126 @@ commit. The commands were::
 
 The VCDs (293 MB for the partition, 882 MB for the top) and the tables stay in the build folder.
 
+Rebuilt layouts (runs p03 and t07)
+----------------------------------
+
+The same targets were run again in the working build on the rebuilt layouts of runs p03 and
+t07, which the release build reproduced bit for bit (``make activity power-groups
+power-density``, 3 threads, 3 min 42 s for both levels). The bench printed the same lines and
+rates as below (1.000 accepted and 1.002 issued a cycle over the stream, 0.829 over the run).
+99.21% of 92,023 partition pins and 98.90% of 275,681 top pins took their activity from the
+dump. Power at TT by group, in mW (Liberty, the limits' SRAM power added, total):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, group
+     - Cells
+     - Toggles a cycle
+     - Liberty
+     - Added
+     - Total
+   * - partition, bank SRAMs
+     - 8
+     - 0.490 (duty 0.478)
+     - 24.01
+     - 8.00
+     - 32.01 (79.3%)
+   * - partition, combine stage
+     - 7,200
+     - 0.178
+     - 3.58
+     - 0
+     - 3.58
+   * - partition, slot crossbars
+     - 6,001
+     - 0.148
+     - 1.91
+     - 0
+     - 1.91
+   * - partition, clock nets
+     - 947
+     - 0.365
+     - 1.59
+     - 0
+     - 1.59
+   * - partition, result buffers and return select
+     - 4,054
+     - 0.073
+     - 0.71
+     - 0
+     - 0.71
+   * - partition, bank queues
+     - 1,744
+     - 0.050
+     - 0.59
+     - 0
+     - 0.59
+   * - partition, total
+     - 19,966
+     -
+     - 32.39
+     - 8.00
+     - 40.39 (sign-off p03: 40.24)
+   * - top, partitions (4)
+     - 4
+     - 0.116
+     - 0.21
+     - 161.36
+     - 161.57 (71.4%)
+   * - top, queue SRAMs
+     - 6
+     - 0.250 (duty 0.335)
+     - 18.93
+     - 15.00
+     - 33.93
+   * - top, request port and queue input
+     - 14,778
+     - 0.249
+     - 10.26
+     - 0
+     - 10.26
+   * - top, queue control
+     - 8,465
+     - 0.180
+     - 6.08
+     - 0
+     - 6.08
+   * - top, clock nets
+     - 1,765
+     - 0.401
+     - 4.44
+     - 0
+     - 4.44
+   * - top, return buffer
+     - 27,403
+     - 0.037
+     - 3.69
+     - 0
+     - 3.69
+   * - top, issue registers
+     - 4,813
+     - 0.199
+     - 3.16
+     - 0
+     - 3.16
+   * - top, slot crossbars
+     - 6,806
+     - 0.270
+     - 3.12
+     - 0
+     - 3.12
+   * - top, total
+     - 65,848
+     -
+     - 50.03
+     - 176.36
+     - 226.39 (sign-off t07: 224.77)
+
+The power-density pictures (``runs/*.power_density.png``) were redrawn from these runs, and the
+IR maps from the pin voltages of runs p03 and t07. The sections below give the first runs, on the
+layouts of runs p02 and t06.
+
 Bench
 -----
 

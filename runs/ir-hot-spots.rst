@@ -1,0 +1,74 @@
+IR hot spots: strap, via and clock-buffer changes
+=================================================
+
+The hot spots are those that the specification defines (section Power grid and IR), listed by
+``scripts/ir_hot_spots.py`` from the sign-off command's pin voltages at the power-virus
+activity. Before the changes, on the signed-off layouts of runs p02 and t06, the check listed 4
+spots at the top and 15 in the partition (``runs/activity-power-virus.rst``):
+
+- top: the tree's first-level buffer ``clkbuf_1_0__f_clk`` at the band's centre (VDD 1.104%,
+  VSS 1.127%), and two windows on the west edge among the request port's buffers and repair
+  buffers (VSS 1.221% and 1.098%);
+- partition: the slot ports' buffers near the bottom edge (up to 0.241%), two leaf clock buffers
+  on that edge (0.215%), the eight SRAM clock buffers at y 38 um (up to 0.277%) and a leaf
+  buffer among the bank queue entries (0.222%).
+
+Each change below is its own commit. The figures after a change come from the release's
+record runs (``runs/release-1.0.rst``), on layouts that ``make signoff`` rebuilt from a clean
+checkout.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 18 12 12 12
+
+   * - Change (commit)
+     - What and where
+     - Spot drop, before and after
+     - Worst drop per rail (VDD / VSS)
+     - Setup SS / hold FF (ps)
+     - Global route overflow; cells
+   * - 1. Partition M5 straps every 2.7 um (``c51172b``)
+     - The partition's M5 straps and their M2 to M5 via stacks at twice the density, over the
+       whole core, so that a rail runs at most 1.35 um to a stack. Trial p2m5 judged it on a
+       full layout first (0.182%, no spot).
+     - slot ports 0.241 -> 0.108%; bottom-edge leaves 0.215 -> 0.119%; SRAM clock buffers
+       0.277 -> 0.169%; bank queue leaf 0.222 -> 0.095% (worst pin in each old window)
+     - 0.28% -> 0.182% / 0.169%; 15 spots -> 0
+     - +16.9 / +4.7 -> +39.4 / +7.9
+     - 7 -> 19 edges (the stacks take M4 tracks); no cells added or moved by the grid
+   * - 2. Top centre gap and pin keep-outs (``cd0d56a``)
+     - For the global route (run t07): the centre SRAMs 4.32 um further out, a 6.48 um cell
+       keep-out in front of their pin windows. Not an IR change, but it moves every cell of the
+       band's centre, the tree buffer of the first spot among them.
+     - measured with change 3
+     - measured with change 3
+     - measured with change 3
+     - 500 -> 154 edges
+   * - 3. Top cell spacing in the clock tree stage (``310c0e3``)
+     - 636 tree and SRAM clock buffers keep 10 free sites on either side, 1,232 port buffers 4,
+       through the detailed placement after the tree.
+     - band-centre window 1.104 / 1.127% -> 0.523 / 0.507%; west-edge windows 1.221% -> no
+       cells there (the west SRAM now stands on it) and 1.098% -> 0.741%
+     - 1.10% / 1.22% -> 1.015% / 1.036%; 4 spots -> 0
+     - +37.2 / +11.9 -> see the release record
+     - 154 edges (with change 2); the hold ECO added or resized 2,620 cells (t06: 1,063)
+
+Changes 2 and 3 were built and measured together, so their parts of the top's figures are not
+separated. The top's worst pins now stand at the middles of the partitions' M6 supply pins,
+where the sign-off analysis draws each partition's current, and not at a cluster of cells.
+
+No strap was added in the band, because the band's M5 via stacks already make columns of
+overflowed gcells there (run t07).
+
+At 1.25 times the power-virus power, both levels added: 1.25 x (1.036 + 0.182) = 1.52%,
+against the specification's 3%.
+
+Not run
+-------
+
+- The check passes on both levels now; it was seen to fail on a copy of the top's VDD file with
+  a raised cluster (``make ir-hot-spots-fault``, in ``make signoff``).
+- Changes 2 and 3 were not measured alone.
