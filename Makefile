@@ -5,7 +5,8 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
-# --release for the release bars, --record to add the figures to runs/signoff.csv
+# --record adds the figures to runs/signoff.csv; --release, in a run of its own after the
+# record is committed, holds them to the release bars
 SIGNOFF_FLAGS ?=
 
 include tools/tools.mk

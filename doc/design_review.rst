@@ -204,10 +204,11 @@ Each row was run on the design as it stands. Bench runs are the sign-off command
        ``ordering`` passes the directed case (update, scatter, gather and update to one word).
      -
    * - R7
-     - Band of 136.62 um from the cut count; the top's global route leaves 73 gcell edges one
-       track over in t01 and 500 in t05 (M4 215, M6 187, M2 83, at the band's centre below the
-       queue SRAM row), which detailed routing clears with no violation.
-     - Global route without overflow.
+     - Band of 136.62 um from the cut count. The top's global route left 500 gcell edges over
+       (t06), at the centre SRAMs' pin edges where the spine's east-west wires peak; a wider
+       centre gap and cell keep-outs in front of the pin windows leave 154 (t07), which
+       detailed routing clears with no violation.
+     - Global route without overflow: 154 edges at the top, 19 in the partition (t07, p03).
    * - R8
      - First synthesis counted in r01: partition 16,602, top 47,469. The top's tree and repair
        leave 5,355 hold buffers, 4,099 of them on request port inputs (t01); SRAM clocks run 44
@@ -218,11 +219,11 @@ Each row was run on the design as it stands. Bench runs are the sign-off command
      - ``latency`` prints 12 from the handshake and ``gather_latency_cycles`` 8.
      -
    * - R10
-     - Static IR on the power-virus activity: partition 0.28% (p02), within its 0.4% share. Top
-       VDD 1.10% and VSS 1.22% (t06), within its 2.0% share, after M7 pairs over the
-       partitions, full V6 arrays onto their pins and a mesh at twice the density. The strap
-       and via record with each trial's figures is run t05. At 1.25 times power with both
-       levels added, 1.25 x (1.22 + 0.28) = 1.9%, within 3%.
+     - Static IR on the power-virus activity: partition 0.18% (p03, M5 straps every 2.7 um),
+       within its 0.4% share. Top VDD 1.01% and VSS 1.04% (t07), within its 2.0% share, after
+       M7 pairs over the partitions, full V6 arrays onto their pins and a mesh at twice the
+       density (t05). No hot spot stands at either level (``runs/ir-hot-spots.rst``). At 1.25
+       times power with both levels added, 1.25 x (1.04 + 0.18) = 1.5%, within 3%.
      -
    * - S1
      - ``ordering`` passes the second-review cases (gather and scatter-add form); the bank
@@ -239,3 +240,34 @@ Each row was run on the design as it stands. Bench runs are the sign-off command
    * - S4
      - ``throughput`` passes with arrivals every other cycle over a standing backlog.
      -
+
+Surviving mutants
+=================
+
+These come from the sign-off command's mutant check, not from the review. Each survivor was
+given a test where one can see it. The design and the draw stay as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Mutant
+     - What hides it, and the test
+     - Open
+   * - Partition 17: the return select's mask bit inverted
+     - The select is round-robin per slot, and the interface specification now bounds a held
+       bank result's wait at one cycle for each other bank that offers on that slot (7 at
+       most). The ``latency`` run builds that load at every slot of every partition and fails
+       when a return waits longer. The mutant starves a bank for 20 cycles and is caught.
+     -
+   * - Partition 1: a bank queue entry's clock gate on the falling edge
+     - The entry loads half a cycle early with the same data, since every partition input but
+       ``scan_en`` comes from a top register and ``scan_en`` settles by 30% of the cycle.
+       The credit rule keeps the entry free while it is written, and the head reads the
+       bypass path when the queue is empty, so no port sees it.
+     - Survives. Only breaking the credit rule at the partition pins could show it, and the
+       top's issue logic is the only driver of those pins.
+   * - Top 9: the second result entry's clock gate on the falling edge
+     - The result-room rule keeps at most two gathers between the read stage and the select,
+       so the second entry is never loaded in the cycle in which entry 0 takes it.
+     - Survives. No input at any port can break that rule inside the bank.

@@ -8,8 +8,9 @@ delivered as the hardened top ``sgu_top``, which contains four copies of the
 hardened partition ``sgu_partition``. The chip needs only the top's views.
 The partition's are delivered for reference and for flat analysis.
 
-The figures below come from the top's layout of run t06 (the hold ECO) and
-the partition's layout of run p02, which run s01 rebuilt bit for bit.
+The figures below come from the top's layout of run t07 (the hold ECO) and
+the partition's layout of run p03, both rebuilt bit for bit by the release
+build from a clean checkout.
 
 Outline and pins
 ================
@@ -28,20 +29,20 @@ are pin centres measured from the lower left corner.
      - Layers
    * - west (y)
      - ``rst_n``
-     - 85.07
-     - M6
+     - 85.40
+     - M4
    * - west (y)
      - ``req_valid``, ``req_opcode``, ``req_mask``, ``req_base``,
        ``req_index``, ``req_data``, ``req_ready``
-     - 85.12 to 150.74
+     - 89.17 to 184.28
      - M4, M6
    * - west (y)
      - ``clk``
-     - 149.07
-     - M6
+     - 148.09
+     - M4
    * - west (y)
      - ``ret_valid``, ``ret_ready``, ``ret_data``
-     - 176.46 to 218.36
+     - 84.83 to 216.64
      - M4, M6
    * - south (x)
      - ``scan_in``, ``scan_out``
@@ -51,6 +52,9 @@ are pin centres measured from the lower left corner.
      - ``pclk``, ``presetn``, APB, ``scan_en``, ``test_mode``
      - 139.98 to 143.94
      - M3, M5, M7
+
+The request and return pins share the west edge's middle band and are
+interleaved there; the LEF gives each pin's exact place.
 
 The north and east edges have no signal pins. The west edge holds 1,336
 pins and must face the register file, because the request and return budgets
@@ -87,14 +91,14 @@ power-virus power, shared between the levels:
    * - top (bumps to partition pins)
      - 2.0%
      - 2.5%
-     - 1.10% VDD, 1.22% VSS (run t06)
+     - 1.01% VDD, 1.04% VSS (run t07)
    * - partition (its pins to its cells)
      - 0.4%
      - 0.5%
-     - 0.28% (run p02)
+     - 0.18% VDD, 0.17% VSS (run p03)
 
-Power at the power-virus workload, at TT, is 223.2 mW for the whole unit
-(run t06) and 40.1 mW for one partition (run p02). The sign-off's power adds
+Power at the power-virus workload, at TT, is 224.8 mW for the whole unit
+(run t07) and 40.2 mW for one partition (run p03). The sign-off's power adds
 the specification's 1.0 mW for each 256x32 SRAM and 2.5 mW for each 64x256
 SRAM to the power that each SRAM's Liberty model already gives, so these
 figures and the drops above are estimates on the high side.
@@ -130,8 +134,8 @@ Port timing
 
 Port budgets count from the mean arrival of the port's clock at the block's
 own registers (the partitions' registers lie inside their macros and are not
-counted). The port registers lie within 47 ps of that mean, and run s01
-measured 22.8 ps at SS. The delays below are those outside the block.
+counted). The port registers lie within 47 ps of that mean, and the release
+build measured 31.7 ps at SS. The delays below are those outside the block.
 
 .. list-table::
    :header-rows: 1
@@ -176,7 +180,7 @@ Scan
 ====
 
 The block has full scan in 61 chains of at most 1,000 flip-flops (the
-longest holds 681 in run s01), one clock domain a chain. Chains shift at 100 MHz with
+longest holds 681 in the release build), one clock domain a chain. Chains shift at 100 MHz with
 ``scan_en`` = 1 and ``test_mode`` = 1, and both resets held high.
 
 .. list-table::
@@ -246,7 +250,7 @@ analysis, as the sign-off does. Each written SDC is read back at each corner
 in a fresh session on ``LEVEL.v`` and ``LEVEL.spef``, and must give the same
 worst slack and the same ``check_setup`` report as the source constraints.
 The 29 unread ``apb_wdata`` bits remain as unconstrained endpoints in both.
-On the layouts of runs t06 and p02 the read-back gave:
+On the layouts of runs t07 and p03 (the release build) the read-back gave:
 
 .. list-table::
    :header-rows: 1
@@ -257,15 +261,15 @@ On the layouts of runs t06 and p02 the read-back gave:
      - Setup FF
      - Hold FF
    * - ``sgu_top``, ``func``
-     - 42.23 ps
-     - 24.29 ps
-     - 228.30 ps
-     - 13.83 ps
+     - 66.83 ps
+     - 14.02 ps
+     - 224.66 ps
+     - 13.68 ps
    * - ``sgu_partition``, ``func``
-     - 16.10 ps
-     - 17.11 ps
-     - 149.96 ps
-     - 5.54 ps
+     - 39.06 ps
+     - 23.15 ps
+     - 150.52 ps
+     - 8.32 ps
 
 These slacks are those of the one reference register and differ slightly from
 the sign-off's, which picks the register at each corner on its own.

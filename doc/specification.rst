@@ -704,8 +704,9 @@ the 2.4% is shared out:
 
 The top takes the larger share because it carries the whole current from
 sparse bumps. The planning estimate of the power virus was 110 to 150 mW at TT, of which
-47 mW is SRAM (32 x 1.0 mW + 6 x 2.5 mW); the runs replaced it (run t06:
-223.2 mW, with each SRAM's Liberty power added to these figures). The partition's current travels only from the nearest M7 crossing down
+47 mW is SRAM (32 x 1.0 mW + 6 x 2.5 mW); the runs replaced it
+(224.8 mW in run t07, with each SRAM's Liberty power added to these figures). The
+partition's current travels only from the nearest M7 crossing down
 to its cells. The SRAM figures are estimates, since no characterized SRAM
 power exists.
 
@@ -887,7 +888,11 @@ specification. The partitions are tested where they stand. The runs are:
        builds a copy of the package.
    * - ``latency``
      - One gather into an empty unit. Prints the end-to-end count and
-       ``gather_latency_cycles``.
+       ``gather_latency_cycles``. Then the return select's bound of the
+       interface specification: a bank result held behind a stream of
+       gathers from one other bank and from the seven others in turn, at
+       every slot of every partition, waits at most one cycle for each other
+       offering bank (``return_select_wait_cycles``).
    * - ``backpressure``
      - Random gaps on ``req_valid`` and random ``ret_ready``, return order,
        the return buffer filling, ``req_ready`` falling only with 128 vectors

@@ -67,3 +67,7 @@ Changes after the first full pass
      - run t04: ``ret_ready`` reached the entry count and its limit compare in its own cycle
        and kept 8.4 ps of setup margin behind a port buffer
      - run t05: setup +35.4 ps, bench figures unchanged
+
+Release 1.0 carries the RTL of commit ``fb9559c`` unchanged (``git diff fb9559c -- rtl/`` is
+empty). Since then only the testbench (the return select's bound in the ``latency`` run) and the
+layout scripts changed.
