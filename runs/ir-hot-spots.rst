@@ -53,11 +53,13 @@ Changes
      - band-centre window 1.104 / 1.127% -> 0.523 / 0.507%; west-edge windows 1.221% -> no
        cells there (the west SRAM now stands on it) and 1.098% -> 0.741%
      - 1.10% / 1.22% -> 1.015% / 1.036%; 4 spots -> 0
-     - +37.2 / +11.9 -> see the release record
+     - +37.2 / +11.9 -> +65.3 / +9.0
      - 154 edges (with change 2); the hold ECO added or resized 2,620 cells (t06: 1,063)
 
 Changes 2 and 3 were built and measured together, so their parts of the top's figures are not
-separated. The top's worst pins now stand at the middles of the partitions' M6 supply pins,
+separated. Together they end 2.9 ps of hold below their start (setup gained 28.1 ps). The rule
+for these changes is that none may lose slack, so this row does not meet it; the changes were not
+taken back, and the hold margin of the top's ECO is the next step (an open item). The top's worst pins now stand at the middles of the partitions' M6 supply pins,
 where the sign-off analysis draws each partition's current, and not at a cluster of cells.
 
 No strap was added in the band, because the band's M5 via stacks already make columns of

@@ -6,41 +6,42 @@ built in ASAP7 for 1.06 GHz (943 ps) at the slow corner, as four hardened partit
 (`sgu_partition`, eight banks each) at the corners of a top (`sgu_top`) whose spine holds the
 request queue, address generation, slot arbitration, return assembly and the APB registers.
 
-![Top layout, routed (run t06): four partitions at the corners, the queue SRAM row and logic in the spine](runs/sgu_top.png)
+![Top layout, routed (run t07): four partitions at the corners, the queue SRAM row and logic in the spine](runs/sgu_top.png)
 
-**Status: both levels signed off.** The partition `sgu_partition` is signed off (SIGNOFF PASS, run p02, repeated
-on the same layout with the frozen RTL). The top `sgu_top` is signed off (SIGNOFF PASS, run t06), and `make signoff` rebuilds both levels from
-a clean checkout and passes every step (run s01). The RTL is frozen at commit
-`fb9559c` (`runs/rtl-freeze.rst`). The open items are listed below and in `signoff/pending`.
+**Status: Release 1.0, both levels signed off.** The release was built from a clean checkout of
+commit `4856a42` (`runs/release-1.0.rst`): `make signoff` rebuilt both layouts, which equal the
+recorded ones bit for bit, and `signoff run ... --release` passes at both levels. The partition
+`sgu_partition` (run p03) and the top `sgu_top` (run t07) give SIGNOFF PASS. The RTL is the frozen
+RTL of commit `fb9559c` (`runs/rtl-freeze.rst`); since the freeze only the testbench and the
+layout scripts changed. The open items are listed below; `signoff/pending` is empty.
 
 ## Targets and results
 
-The partition's figures come from run p02 on a layout of the RTL at commit `a1b9651`, whose
-partition RTL the frozen RTL keeps unchanged. The top's come from run t06, the whole sign-off of
-the layout of commit `3800c23` (RTL `fb9559c`), and the own checks' from run s01, `make signoff`
-from a clean checkout of commit `33e069e`, which rebuilt both layouts bit for bit. Each run's
-record is in `runs/`.
+The sign-off figures come from runs p03 and t07, the whole sign-off of each level with `--record`
+on a clean checkout of commit `8f4f120` (layouts rebuilt by `make signoff` there), and the own
+checks' from the same `make signoff` run. Each run's record is in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock 943 ps, setup at SS | slack at least 0 | partition +16.9 ps; top +37.2 ps | p02; t06 |
-| Hold at FF and SS | slack at least 0 | partition +4.7 ps; top +11.9 ps at FF | p02; t06 |
-| Flat timing across the hierarchy, both modes | slack at least 0 | top setup +46.2 ps at SS, hold +8.3 ps at FF; partition setup +16.8 ps, hold +5.9 ps (own script) | s01 |
-| Scan shift mode, 10 ns | slack at least 0 | setup partition +2.7 ns, top +4.57 ns | p02; t06 |
+| Core clock 943 ps, setup at SS | slack at least 0 | partition +39.4 ps; top +65.3 ps | p03; t07 |
+| Hold at FF and SS | slack at least 0 | partition +7.9 ps; top +9.0 ps at FF | p03; t07 |
+| Flat timing across the hierarchy, both modes | slack at least 0 | top setup +48.1 ps at SS, hold +8.3 ps at FF (+6.0 at SS); partition setup +38.9 ps, hold +8.3 ps (own script) | release |
+| Scan shift mode, 10 ns | slack at least 0 | setup partition +2.76 ns, top +4.59 ns | p03; t07 |
 | Gather throughput | at most 1.0 cycles a vector | 1.0 | bench |
 | Scatter-add throughput | at most 2.0 cycles a vector | 2.0 | bench |
 | Updates to one bin | at most 1.0 cycles an update | 1.0, also at depths 4 and 12 | bench, `make depth` |
 | Gather latency from the queue head | at most 12 cycles | 8 (12 from the handshake) | bench |
-| Static IR drop at 1.0 times power-virus power | partition 0.4%, top 2.0% | partition 0.28%; top 1.10% VDD, 1.22% VSS | p02; t06 |
-| Same at 1.25 times, both levels added | at most 3% | 1.25 x (1.22 + 0.28) = 1.9% (VSS) | p02 and t06 |
-| SLVT share of cells | at most 32% | 3.2% | s01 hierarchy totals |
-| Partition utilization | 56% | 55.9% | p02 |
+| Static IR drop at 1.0 times power-virus power | partition 0.4%, top 2.0% | partition 0.18% VDD, 0.17% VSS; top 1.01% VDD, 1.04% VSS | p03; t07 |
+| Same at 1.25 times, both levels added | at most 3% | 1.25 x (1.04 + 0.18) = 1.5% (VSS) | p03 and t07 |
+| IR hot spots (specification, Power grid and IR) | none | none at either level (own script) | release |
+| SLVT share of cells | at most 32% | 5.6% | release hierarchy totals |
+| Partition utilization | 56% | 56.2% | p03 |
 | Channels between partitions | at most 10 um | 9.94 um | floorplan holder |
-| Port registers against the mean clock arrival | within 47 ps | partition 18.3 ps, top 22.8 ps at SS (own script) | s01 |
-| Standard cells | about 113,000 | 113,107 logic cells of every level (sign-off's all_levels_cells); 143,412 placed with the tree, buffers and taps (4 x 19,719 + 64,536) | s01 |
-| SRAM macros | 38 | 38 | s01 hierarchy totals |
-| Power at the power-virus workload (TT) | estimate only | partition 40.1 mW; whole unit 223.2 mW | p02; t06 |
-| Die | fixed at RTL freeze | 284.04 x 304.56 um (0.0865 mm2); partition 137.052 x 83.97 um | t06; p02 |
+| Port registers against the mean clock arrival | within 47 ps | partition 3.9 ps, top 31.7 ps at SS (own script) | release |
+| Standard cells | about 113,000 | 113,198 logic cells of every level (sign-off's all_levels_cells); 145,670 placed with the tree, buffers and taps (4 x 19,958 + 65,838) | t07; release |
+| SRAM macros | 38 | 38 | release hierarchy totals |
+| Power at the power-virus workload (TT) | estimate only | partition 40.2 mW; whole unit 224.8 mW | p03; t07 |
+| Die | fixed at RTL freeze | 284.04 x 304.56 um (86,507 um2, the limits' goal); partition 137.052 x 83.97 um (11,508 um2) | t07; p03 |
 
 ## Closed and open
 
@@ -50,53 +51,68 @@ Closed:
   notes (`doc/`).
 - Protocol models of the messages and of the bank pipeline, each under five minutes (`make model`).
 - RTL of both levels, the reference model and the self-checking testbench with twelve runs; 100%
-  of lines and branches covered, mutants caught above the bars at both levels (28 of 30 and 20
-  of 20 in the partition's draw, 29 of 30 and 20 of 20 at the top).
+  of lines and branches covered, mutants caught above the bars at both levels (29 of 30 and 20
+  of 20 in each draw). The return select's round-robin bound is specified and checked by the
+  `latency` run, which now catches the select mutant (partition 17).
 - `BANK_QUEUE_DEPTH` set to 4 from the first synthesis (run r01).
-- RTL freeze at commit `fb9559c`, with the partition and die outlines (`runs/rtl-freeze.rst`).
-- The partition, signed off (p02).
-- The top's grid over the partitions, judged by grid trials on the floorplan and recorded strap by
-  strap (t05): static drop from 3.82% and 4.03% to 1.10% and 1.22% (t06).
-- The top, signed off (t06), after the return entry count was given the registered retirement
-  (commit `fb9559c`) and the hold ECO was sized for flat timing.
+- RTL freeze at commit `fb9559c`, with the outlines, which the limits now hold as goals on
+  `die_area_um2` (the `lock` and `goals` checks pass at both levels).
+- Both levels signed off on the rebuilt layouts (p03, t07) and at the release bars (release 1.0).
+- The top's global route: 500 overflowed gcell edges (t06) down to 154 (t07) by a wider centre
+  gap and cell keep-outs in front of the centre SRAMs' pin windows, with the diagnosis and
+  trials in `runs/t07-top-global-route.rst`.
+- IR hot spots cleared at both levels (`runs/ir-hot-spots.rst`): the partition's M5 straps every
+  2.7 um (drop 0.28% to 0.18%) and the spacing of clock and port buffers at the top (1.22% to
+  1.04%).
+- Power-virus activity of each level (`make activity`), power by group, power-density pictures
+  and IR maps with their scale and limit (`runs/activity-power-virus.rst`, `runs/*.png`).
+- Hand-off views (`make views`) with their read-back check, which fails on a bad LEF.
 - Own checks at both levels: scan shift through every chain, the four-state reset check, flat
   timing across the hierarchy, port register skew, cells, macros and SLVT share, floorplan and
-  scan targets.
-- `make signoff` from a clean checkout (s01): both layouts rebuilt bit for bit, both sign-off runs PASS, every own check
-  passes and fails on its bad input, 41 minutes.
+  scan targets, IR hot spots.
 - Make redoes a stage when the content of its sources changes (stamp files of digests), and each
   level keeps the thread count of its recorded layout, so a rebuild gives the same layout.
 
 Open:
 
+- Global route overflow is not zero: the top ends with 154 gcell edges one track over (M6 92,
+  M4 29, M2 17) on the two centre SRAMs' pin edges, where the pins use every M4 track of the pin
+  window while the route keeps a quarter of each track in reserve, and the partition with 19
+  (M2 9, M4 8, M6 2), where the via stacks of its denser M5 straps take M4 tracks in the rows of
+  the slot ports. The detailed router clears both with no violation (t07, p03).
+- The top's changes for the global route and the IR map (run t07) end 2.9 ps of hold below t06
+  (+9.0 ps against +11.9 ps at FF), while setup gained 28.1 ps; the hot-spot changes are to lose
+  no slack, so this stays open until the hold ECO's margin is raised (`runs/ir-hot-spots.rst`).
+- Two mutants survive, a bank queue entry's clock gate and the second result entry's clock gate
+  on the wrong edge. Each loads its register half a cycle early with the same data, and the
+  credit rule and the result-room rule keep that register from being read in that half cycle.
+  The bench sees only the top's ports and cannot break either rule, so neither can be shown
+  (`doc/design_review.rst`, section Surviving mutants).
 - Nothing in `signoff/pending`. The limits' SRAM power (`macro_mw`) adds to each SRAM's Liberty
   power, as noted under known weaknesses, which we read as a stricter reading of the
   specification's SRAM power and not as a misstated limit.
 
 Known weaknesses:
 
-- Global routing of the top ends with 500 gcell edges over capacity by one track (M4, M6 and M2,
-  at the band's centre below the queue SRAM row), which the detailed router clears with no
-  violation. A placement density of 0.40 left 90, but cost 24 ps of setup after the ECO, so the
-  top stays at 0.45 (t05).
-- The repair after the top's tree inserts 2,598 hold buffers on 1,124 endpoints, most on request
-  port inputs, from the 0 ps minimum input delay of the port budgets, and the ECO adds 1,078
-  delay cells on 1,041 endpoints so that flat timing also meets hold (t06).
-- The partition's SRAM clocks run 29 to 37 ps ahead of its registers at FF, short of the planned
-  60 ps; no SRAM input needs a hold buffer there (p01).
+- The hold ECO patches to a 14 ps margin on its own reading of the routed top, which reads the
+  worst endpoint 4.7 ps above the sign-off, and now adds or resizes 2,620 cells (t06: 1,063).
+- The repair after the top's tree inserts hold buffers on request port inputs, from the 0 ps
+  minimum input delay of the port budgets (t06, t07).
+- The partition's SRAM clocks run ahead of its registers by less than the planned 60 ps; no SRAM
+  input needs a hold buffer there (p01).
 - Each bank SRAM counts its Liberty's internal power (about 3 mW) on top of the specification's
   1.0 mW for IR, so the IR figures rest on about four times the SRAM power that the
   specification takes.
 - The sign-off drop analysis draws each partition's current from the middle of its M6 supply
-  pins, and the top's grid is placed for that (t05); a partition drawing its current along the
-  whole of each pin would see a lower drop.
-- Three mutants survive: a bank queue entry's clock gate and the second result entry's clock gate
-  on the wrong edge, which no port can see under the credit and result-room rules, and the return
-  arbiter's fairness, which the specification leaves open.
+  pins, and the top's worst drop now stands there (t07); a partition drawing its current along
+  the whole of each pin would see a lower drop.
+- The two top changes for the global route and for the IR map were built and measured together.
 - The RTL checks are armed by a simulation-only flag with a start value, so that runs from a random
   start state are judged only after the first reset.
-- The DRC deck runs on a sample of the die's windows (180 of 899 at the top), as the sign-off
-  command draws them.
+- The DRC deck runs on a sample of the die's windows, as the sign-off command draws them; the
+  release ran it again with other seeds (`runs/release-1.0.rst`).
+- The SRAM cells of both GDS files are empty, since the kit has no layout for them; the chip's
+  GDS merge must supply them.
 
 ## Building and testing
 
@@ -116,6 +132,9 @@ scan holder. Other targets:
 | `make depth` | the throughput run at `BANK_QUEUE_DEPTH` 4 and 12 |
 | `make finish-sgu_partition`, `make finish-sgu_top SGU_PARTITION_VIEWS=layout` | a level to GDS |
 | `make abstract-sgu_partition` | the partition's LEF and Liberty views for the top |
+| `make views SGU_PARTITION_VIEWS=layout` | the hand-off views of both levels in `build/views/`, read back together |
+| `make activity power-groups power-density` | the power-virus activity of each level, its power by group and the power-density pictures |
+| `make ir-hot-spots`, `make ir-maps` | the IR hot-spot list and the IR maps from the sign-off runs' pin voltages |
 | `make grid-trial-sgu_top GRID=file.tcl TRIAL=name` | the top's static drop for a grid script on the floorplan, from the macros' power alone |
 
 Required tools, all installed on the build machine: the sign-off command `signoff` (the project's
