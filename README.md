@@ -10,7 +10,8 @@ request queue, address generation, slot arbitration, return assembly and the APB
 
 **Status: Release 1.0, both levels signed off.** The release was built from a clean checkout of
 commit `4856a42` (`runs/release-1.0.rst`): `make signoff` rebuilt both layouts, which equal the
-recorded ones bit for bit, and `signoff run ... --release` passes at both levels. The partition
+working build's bit for bit, and passed every own check; the whole sign-off of each level then
+ran with `--record` and again with `--release`, and passes at both levels. The partition
 `sgu_partition` (run p03) and the top `sgu_top` (run t07) give SIGNOFF PASS. The RTL is the frozen
 RTL of commit `fb9559c` (`runs/rtl-freeze.rst`); since the freeze only the testbench and the
 layout scripts changed. The open items are listed below; `signoff/pending` is empty.
