@@ -10,7 +10,8 @@ request queue, address generation, slot arbitration, return assembly and the APB
 
 **Status: Release 1.0, both levels signed off.** The release was built from a clean checkout of
 commit `4856a42` (`runs/release-1.0.rst`): `make signoff` rebuilt both layouts, which equal the
-working build's bit for bit, and passed every own check; the whole sign-off of each level then
+working build's bit for bit, and passed every own check (the IR hot-spot check once the sign-off
+runs had written their pin voltages); the whole sign-off of each level then
 ran with `--record` and again with `--release`, and passes at both levels. The partition
 `sgu_partition` (run p03) and the top `sgu_top` (run t07) give SIGNOFF PASS. The RTL is the frozen
 RTL of commit `fb9559c` (`runs/rtl-freeze.rst`); since the freeze only the testbench and the
