@@ -89,10 +89,15 @@ foreach bterm [$block getBTerms] {
 # endpoint under the margin gets a chain of delay cells ahead of its pin, one for every
 # ECO_HOLD_CELL_DELAY ps that it lacks, chosen from the extracted timing before any edit, where
 # setup at the slow corner leaves room for it.
+# Paths from an input port get a margin of their own (ECO_PORT_HOLD_MARGIN): the sign-off timer
+# reads them some 5 ps tighter than this session does (its port budget counts from another
+# register's clock arrival, its port net has a driver, and its own extraction), 9.0 ps against
+# 14.2 ps for req_data[273] into its port register (run t07).
 set hold_cell $::env(ECO_HOLD_CELL)
 set short_pins {}
-foreach path [sta::find_timing_paths -path_delay min -corner fast -group_path_count 10000 \
-    -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_MARGIN)] {
+set widest [expr {max($::env(ECO_HOLD_MARGIN), $::env(ECO_PORT_HOLD_MARGIN))}]
+foreach path [sta::find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $widest] {
   set pin [get_property $path endpoint]
   set name [get_full_name $pin]
   set hold [get_property $path slack]
@@ -100,17 +105,26 @@ foreach path [sta::find_timing_paths -path_delay min -corner fast -group_path_co
     puts "hold patch: port $name skipped, hold slack $hold"
     continue
   }
+  set start [get_property $path startpoint]
+  if {[$start is_top_level_port]} {
+    set margin $::env(ECO_PORT_HOLD_MARGIN)
+  } else {
+    set margin $::env(ECO_HOLD_MARGIN)
+  }
+  if {$hold >= $margin} {
+    continue
+  }
   set setup [get_property [get_pins $name] slack_max]
   if {$setup < $::env(ECO_SETUP_GUARD)} {
     puts "hold patch: $name skipped, hold slack $hold, setup slack $setup"
     continue
   }
-  lappend short_pins $name $hold
+  lappend short_pins $name $hold $margin
 }
 
 set patch 0
-foreach {name hold} $short_pins {
-  set cells [expr {max(1, int(ceil(($::env(ECO_HOLD_MARGIN) - $hold) / $::env(ECO_HOLD_CELL_DELAY))))}]
+foreach {name hold margin} $short_pins {
+  set cells [expr {max(1, int(ceil(($margin - $hold) / $::env(ECO_HOLD_CELL_DELAY))))}]
   for {set cell 0} {$cell < $cells} {incr cell} {
     incr patch
     insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $name] \
