@@ -176,6 +176,6 @@ first column gives the lines it comes from. Area is the die.
      - top -13.6 to +29.1, partition +2.5 to +35.4 after the tree
      - not read
      - not read
-     - top 113 to 12,476 (t07: 154); partition 19 down to 0 at density 0.52, not adopted
+     - top 95 to 12,476 (t07: 154); partition 19 down to 0 at density 0.52, not adopted
      - not routed
      - as p03 and t07

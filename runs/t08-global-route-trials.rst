@@ -97,14 +97,25 @@ Top trials
        edges
      - 12,476 (M6 7,438): the stacked columns close the band's horizontal layers
      - +29.1
+   * - outer
+     - the outer SRAMs of each side stacked at the die edge (x 2.7 um), the centre SRAMs alone in
+       the middle of the band
+     - 95 (M6 61, M4 22): the freed band fills with logic whose wires cross the centre SRAMs;
+       the east centre SRAM's edge keeps 71 of them
+     - +26.9
+   * - outer2
+     - as outer, the stacked pair 20 um from the centre SRAM's back, that channel kept free of
+       cells
+     - 99 (M4 49, M6 30), now below the east centre SRAM, at the east partitions' pin edge
+     - -1.7
    * - c52
      - the partition at placement density 0.52 (below), the top rebuilt on its views
      - 132; after the hold ECO setup +15.6 ps (t07: +66.8)
      - -13.6
 
-Single changes that each give the pin edges room end between 113 and 138 edges, and two of them
-together at 275: the route ends near the same balance at the pin windows, and the changes move
-it rather than clear it. None was adopted.
+Single changes that each give the pin edges room end between 95 and 138 edges, and two of them
+together at 275: the route ends near the same balance, and the changes move the crowded gcells
+(to the east partitions' pin edge in outer2) rather than clear them. None was adopted.
 
 Partition trials
 ----------------
@@ -151,6 +162,5 @@ Not run
 -------
 
 - No trial was routed in detail, and no trial had a sign-off run.
-- Not tried: a floorplan in which no SRAM's wires cross another SRAM while the band's
-  horizontal layers stay open (for example the outer SRAMs taken out of the row into the band
-  above and below it), and any change to the queue's structure, which the frozen RTL fixes.
+- Not tried: the outer trials with the logic of each SRAM set fenced near its SRAMs, and any
+  change to the queue's structure, which the frozen RTL fixes.
