@@ -67,6 +67,11 @@ Top trials
        without timing (86 edges at 0.25)
      - 30 and 28: a smaller reserve alone does not reach zero, and does not act on the cause
      - not timed
+   * - m8, without timing
+     - every second M8 strap pair taken out of the mesh and M8 opened to signals, in a route of
+       the same placement without timing (86 edges as built)
+     - 145 (M6 71): 345,156 more M8 tracks leave the crowding at the pin edges as it was
+     - not timed
    * - plan5
      - the outer SRAMs' nets kept to M2 to M5, so that none crosses an inner SRAM
      - 383 (M3 102, M5 94): the 8.64 um pin channels cannot carry them upright
