@@ -55,12 +55,22 @@ Changes
      - 1.10% / 1.22% -> 1.015% / 1.036%; 4 spots -> 0
      - +37.2 / +11.9 -> +65.3 / +9.0
      - 154 edges (with change 2); the hold ECO added or resized 2,620 cells (t06: 1,063)
+   * - 4. Top hold ECO margins (``f9d0262``, run t09, ``runs/t09-top-hold-margins.rst``)
+     - No IR change: the ECO after routing patches endpoints between registers under 16 ps
+       (was 14) and those whose worst path starts at an input port under 20 ps, where the
+       sign-off reads hold tighter than the ECO's own timing.
+     - no spot before or after
+     - 1.015% / 1.036% -> 1.015% / 1.036%; 0 spots
+     - +65.3 / +9.0 -> +65.4 / +13.3
+     - 154 edges (the layout before the ECO is t07's); the ECO added or resized 5,486 cells
 
 Changes 2 and 3 were built and measured together, so their parts of the top's figures are not
-separated. Together they end 2.9 ps of hold below their start (setup gained 28.1 ps). The rule
-for these changes is that none may lose slack, so this row does not meet it; the changes were not
-taken back, and the hold margin of the top's ECO is the next step (an open item). The top's worst pins now stand at the middles of the partitions' M6 supply pins,
-where the sign-off analysis draws each partition's current, and not at a cluster of cells.
+separated. Together they ended 2.9 ps of hold below their start (setup gained 28.1 ps), which the
+rule that no change may lose slack does not allow; change 4 brings the top's hold to +13.3 ps,
+above the +11.9 ps that the changes started from, so the top's row now ends at or above its
+starting slack (setup +37.2 -> +65.4 ps, hold +11.9 -> +13.3 ps). The top's worst pins now
+stand at the middles of the partitions' M6 supply pins, where the sign-off analysis draws each
+partition's current, and not at a cluster of cells.
 
 No strap was added in the band, because the band's M5 via stacks already make columns of
 overflowed gcells there (run t07).

@@ -179,3 +179,21 @@ first column gives the lines it comes from. Area is the die.
      - top 95 to 12,476 (t07: 154); partition 19 down to 0 at density 0.52, not adopted
      - not routed
      - as p03 and t07
+   * - p04 partition, layout of p03 recorded again (clean checkout of ``f9d0262``), SIGNOFF PASS
+     - partition
+     - GDS, whole sign-off with ``--record``
+     - +39.4
+     - 0
+     - +7.9
+     - 19 at global route, 0 after detailed route
+     - 0
+     - 11,508 (137.052 x 83.97)
+   * - t09 top hold ECO margins 16 and 20 ps (``runs/t09-top-hold-margins.rst``), SIGNOFF PASS
+     - top
+     - GDS and hold ECO, whole sign-off with ``--record`` (clean checkout of ``f9d0262``)
+     - +65.4
+     - 0
+     - +13.3
+     - 154 at global route, 0 after detailed route
+     - 0
+     - 86,507 (284.04 x 304.56)
