@@ -83,6 +83,10 @@ partition's own flat run reads the same +8.32 ps); the top's own paths now read 
 +13.8 ps there. The sign-off's hold of +13.3 ps is at or above t06's +11.9 ps, so the hot-spot
 changes of t07 now end with no slack lost.
 
+The top's picture (``runs/sgu_top.png``) is now drawn by ``flow/common/picture.tcl`` from the
+final DEF after the ECO (``build/sgu_top/results/asap7/sgu_top/eco/6_final.def``), where the
+release 1.0 picture showed the layout before the ECO.
+
 Not run
 -------
 

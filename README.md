@@ -6,44 +6,46 @@ built in ASAP7 for 1.06 GHz (943 ps) at the slow corner, as four hardened partit
 (`sgu_partition`, eight banks each) at the corners of a top (`sgu_top`) whose spine holds the
 request queue, address generation, slot arbitration, return assembly and the APB registers.
 
-![Top layout, routed (run t07): four partitions at the corners, the queue SRAM row and logic in the spine](runs/sgu_top.png)
+![Top layout, routed (run t09): four partitions at the corners, the queue SRAM row and logic in the spine](runs/sgu_top.png)
 
-**Status: Release 1.0, both levels signed off.** The release was built from a clean checkout of
-commit `4856a42` (`runs/release-1.0.rst`): `make signoff` rebuilt both layouts, which equal the
-working build's bit for bit, and passed every own check (the IR hot-spot check once the sign-off
-runs had written their pin voltages); the whole sign-off of each level then
-ran with `--record` and again with `--release`, and passes at both levels. The partition
-`sgu_partition` (run p03) and the top `sgu_top` (run t07) give SIGNOFF PASS. The RTL is the frozen
+**Status: both levels signed off (runs p04 and t09), after Release 1.0.** Release 1.0 was built
+from a clean checkout of commit `4856a42` (`runs/release-1.0.rst`). Since then one layout change
+landed: the top's hold ECO patches to 16 ps between registers and 20 ps from input ports
+(commit `f9d0262`, `runs/t09-top-hold-margins.rst`), which takes the top's hold at FF from
++9.0 ps to +13.3 ps. `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of that commit
+rebuilt both layouts (the top's equals the working build's bit for bit), passed every own check,
+and gave SIGNOFF PASS at both levels; the partition's layout is that of p03. The RTL is the frozen
 RTL of commit `fb9559c` (`runs/rtl-freeze.rst`); since the freeze only the testbench and the
 layout scripts changed. The open items are listed below; `signoff/pending` is empty.
 
 ## Targets and results
 
-The sign-off figures come from runs p03 and t07, the whole sign-off of each level with `--record`
-on a clean checkout of commit `8f4f120` (layouts rebuilt by `make signoff` there), and the own
-checks' from the same `make signoff` run. Each run's record is in `runs/`.
+The sign-off figures come from runs p04 and t09, the whole sign-off of each level with `--record`
+on a clean checkout of commit `f9d0262` (layouts rebuilt by `make signoff` there), and the own
+checks' ("clean build" below) from the same `make signoff` run. The partition's layout and
+figures equal those of p03. Each run's record is in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock 943 ps, setup at SS | slack at least 0 | partition +39.4 ps; top +65.3 ps | p03; t07 |
-| Hold at FF and SS | slack at least 0 | partition +7.9 ps; top +9.0 ps at FF | p03; t07 |
-| Flat timing across the hierarchy, both modes | slack at least 0 | top setup +48.1 ps at SS, hold +8.3 ps at FF (+6.0 at SS); partition setup +38.9 ps, hold +8.3 ps (own script) | release |
-| Scan shift mode, 10 ns | slack at least 0 | setup partition +2.76 ns, top +4.59 ns | p03; t07 |
+| Core clock 943 ps, setup at SS | slack at least 0 | partition +39.4 ps; top +65.4 ps | p04; t09 |
+| Hold at FF and SS | slack at least 0 | partition +7.9 ps; top +13.3 ps at FF | p04; t09 |
+| Flat timing across the hierarchy, both modes | slack at least 0 | top setup +48.1 ps at SS, hold +8.3 ps at FF (inside a partition; +13.8 at SS); partition setup +38.9 ps, hold +8.3 ps (own script) | clean build |
+| Scan shift mode, 10 ns | slack at least 0 | setup partition +2.76 ns, top +4.61 ns (flat timing) | p04; clean build |
 | Gather throughput | at most 1.0 cycles a vector | 1.0 | bench |
 | Scatter-add throughput | at most 2.0 cycles a vector | 2.0 | bench |
 | Updates to one bin | at most 1.0 cycles an update | 1.0, also at depths 4 and 12 | bench, `make depth` |
 | Gather latency from the queue head | at most 12 cycles | 8 (12 from the handshake) | bench |
-| Static IR drop at 1.0 times power-virus power | partition 0.4%, top 2.0% | partition 0.18% VDD, 0.17% VSS; top 1.01% VDD, 1.04% VSS | p03; t07 |
-| Same at 1.25 times, both levels added | at most 3% | 1.25 x (1.04 + 0.18) = 1.5% (VSS) | p03 and t07 |
-| IR hot spots (specification, Power grid and IR) | none | none at either level (own script) | release |
-| SLVT share of cells | at most 32% | 5.6% | release hierarchy totals |
-| Partition utilization | 56% | 56.2% | p03 |
+| Static IR drop at 1.0 times power-virus power | partition 0.4%, top 2.0% | partition 0.18% VDD, 0.17% VSS; top 1.01% VDD, 1.04% VSS | p04; t09 |
+| Same at 1.25 times, both levels added | at most 3% | 1.25 x (1.04 + 0.18) = 1.5% (VSS) | p04 and t09 |
+| IR hot spots (specification, Power grid and IR) | none | none at either level (own script) | clean build |
+| SLVT share of cells | at most 32% | 5.5% | clean build hierarchy totals |
+| Partition utilization | 56% | 56.2% | p04 |
 | Channels between partitions | at most 10 um | 9.94 um | floorplan holder |
-| Port registers against the mean clock arrival | within 47 ps | partition 3.9 ps, top 31.7 ps at SS (own script) | release |
-| Standard cells | about 113,000 | 113,198 logic cells of every level (sign-off's all_levels_cells); 145,670 placed with the tree, buffers and taps (4 x 19,958 + 65,838) | t07; release |
-| SRAM macros | 38 | 38 | release hierarchy totals |
-| Power at the power-virus workload (TT) | estimate only | partition 40.2 mW; whole unit 224.8 mW | p03; t07 |
-| Die | fixed at RTL freeze | 284.04 x 304.56 um (86,507 um2, the limits' goal); partition 137.052 x 83.97 um (11,508 um2) | t07; p03 |
+| Port registers against the mean clock arrival | within 47 ps | partition 3.9 ps, top 31.7 ps at SS (own script) | clean build |
+| Standard cells | about 113,000 | 113,198 logic cells of every level (sign-off's all_levels_cells); 148,536 placed with the tree, buffers and taps (4 x 19,958 + 68,704) | t09; clean build |
+| SRAM macros | 38 | 38 | clean build hierarchy totals |
+| Power at the power-virus workload (TT) | estimate only | partition 40.2 mW; whole unit 225.0 mW | p04; t09 |
+| Die | fixed at RTL freeze | 284.04 x 304.56 um (86,507 um2, the limits' goal); partition 137.052 x 83.97 um (11,508 um2) | t09; p04 |
 
 ## Closed and open
 
@@ -59,7 +61,12 @@ Closed:
 - `BANK_QUEUE_DEPTH` set to 4 from the first synthesis (run r01).
 - RTL freeze at commit `fb9559c`, with the outlines, which the limits now hold as goals on
   `die_area_um2` (the `lock` and `goals` checks pass at both levels).
-- Both levels signed off on the rebuilt layouts (p03, t07) and at the release bars (release 1.0).
+- Both levels signed off on the rebuilt layouts (p03, t07) and at the release bars (release 1.0),
+  and again after the hold ECO change (p04, t09).
+- The top's hold after the t07 changes: the hold ECO patches endpoints between registers to
+  16 ps and those fed from input ports to 20 ps, where the sign-off reads hold tighter than the
+  ECO's own timing; the top's hold at FF is +13.3 ps (t06 +11.9, t07 +9.0), so every IR hot-spot
+  change ends at or above the slack it started from (`runs/t09-top-hold-margins.rst`).
 - The top's global route: 500 overflowed gcell edges (t06) down to 154 (t07) by a wider centre
   gap and cell keep-outs in front of the centre SRAMs' pin windows, with the diagnosis and
   trials in `runs/t07-top-global-route.rst`.
@@ -78,13 +85,16 @@ Closed:
 Open:
 
 - Global route overflow is not zero: the top ends with 154 gcell edges one track over (M6 92,
-  M4 29, M2 17) on the two centre SRAMs' pin edges, where the pins use every M4 track of the pin
-  window while the route keeps a quarter of each track in reserve, and the partition with 19
-  (M2 9, M4 8, M6 2), where the via stacks of its denser M5 straps take M4 tracks in the rows of
-  the slot ports. The detailed router clears both with no violation (t07, p03).
-- The top's changes for the global route and the IR map (run t07) end 2.9 ps of hold below t06
-  (+9.0 ps against +11.9 ps at FF), while setup gained 28.1 ps; the hot-spot changes are to lose
-  no slack, so this stays open until the hold ECO's margin is raised (`runs/ir-hot-spots.rst`).
+  M4 29, M2 17) on the two centre SRAMs' pin edges, and the partition with 19 (M2 9, M4 8, M6 2)
+  in the rows of the slot ports. The detailed router clears both with no violation (t09, p04).
+  At the top, the SRAMs' read and write data pins stand on every M4 track of their pin windows,
+  so a quarter of each window's wires must leave on another layer, and M6, the only horizontal
+  layer over the SRAM row, is already full of the outer SRAMs' wires crossing the inner ones.
+  Thirteen top trials (pin channels, row height, strap width, cut rows, a layer plan, M8 for
+  signals, three other SRAM arrangements, the route's reserve) moved the overflow but cleared
+  none of it (95 to 12,476 edges; 28 with a smaller reserve alone, in a route without timing,
+  which does not act on the cause), and a lower partition density that clears the partition's
+  19 cost the top 51 ps of setup; none was adopted (`runs/t08-global-route-trials.rst`).
 - Two mutants survive, a bank queue entry's clock gate and the second result entry's clock gate
   on the wrong edge. Each loads its register half a cycle early with the same data, and the
   credit rule and the result-room rule keep that register from being read in that half cycle.
@@ -96,8 +106,9 @@ Open:
 
 Known weaknesses:
 
-- The hold ECO patches to a 14 ps margin on its own reading of the routed top, which reads the
-  worst endpoint 4.7 ps above the sign-off, and now adds or resizes 2,620 cells (t06: 1,063).
+- The hold ECO patches to margins of 16 and 20 ps on its own reading of the routed top, which
+  reads port paths about 5 ps and paths between registers about 2 ps above the sign-off, and
+  adds or resizes 5,486 cells (t07: 2,620); the margins rest on the paths measured in t07.
 - The repair after the top's tree inserts hold buffers on request port inputs, from the 0 ps
   minimum input delay of the port budgets (t06, t07).
 - The partition's SRAM clocks run ahead of its registers by less than the planned 60 ps; no SRAM
