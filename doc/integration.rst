@@ -8,9 +8,9 @@ delivered as the hardened top ``sgu_top``, which contains four copies of the
 hardened partition ``sgu_partition``. The chip needs only the top's views.
 The partition's are delivered for reference and for flat analysis.
 
-The figures below come from the top's layout of run t07 (the hold ECO) and
-the partition's layout of run p03, both rebuilt bit for bit by the release
-build from a clean checkout.
+The figures below come from the top's layout of run t09 (after its hold ECO)
+and the partition's layout of run p03 (recorded again as p04), both rebuilt
+bit for bit from a clean checkout of commit ``f9d0262``.
 
 Outline and pins
 ================
@@ -91,14 +91,14 @@ power-virus power, shared between the levels:
    * - top (bumps to partition pins)
      - 2.0%
      - 2.5%
-     - 1.01% VDD, 1.04% VSS (run t07)
+     - 1.01% VDD, 1.04% VSS (run t09)
    * - partition (its pins to its cells)
      - 0.4%
      - 0.5%
-     - 0.18% VDD, 0.17% VSS (run p03)
+     - 0.18% VDD, 0.17% VSS (run p04)
 
-Power at the power-virus workload, at TT, is 224.8 mW for the whole unit
-(run t07) and 40.2 mW for one partition (run p03). The sign-off's power adds
+Power at the power-virus workload, at TT, is 225.0 mW for the whole unit
+(run t09) and 40.2 mW for one partition (run p04). The sign-off's power adds
 the specification's 1.0 mW for each 256x32 SRAM and 2.5 mW for each 64x256
 SRAM to the power that each SRAM's Liberty model already gives, so these
 figures and the drops above are estimates on the high side.
@@ -180,7 +180,7 @@ Scan
 ====
 
 The block has full scan in 61 chains of at most 1,000 flip-flops (the
-longest holds 681 in the release build), one clock domain a chain. Chains shift at 100 MHz with
+longest holds 681 in the clean build of ``f9d0262``), one clock domain a chain. Chains shift at 100 MHz with
 ``scan_en`` = 1 and ``test_mode`` = 1, and both resets held high.
 
 .. list-table::
@@ -250,7 +250,7 @@ analysis, as the sign-off does. Each written SDC is read back at each corner
 in a fresh session on ``LEVEL.v`` and ``LEVEL.spef``, and must give the same
 worst slack and the same ``check_setup`` report as the source constraints.
 The 29 unread ``apb_wdata`` bits remain as unconstrained endpoints in both.
-On the layouts of runs t07 and p03 (the release build) the read-back gave:
+On the layouts of runs t09 and p03 (the clean build of ``f9d0262``) the read-back gave:
 
 .. list-table::
    :header-rows: 1
@@ -261,10 +261,10 @@ On the layouts of runs t07 and p03 (the release build) the read-back gave:
      - Setup FF
      - Hold FF
    * - ``sgu_top``, ``func``
-     - 66.83 ps
-     - 14.02 ps
-     - 224.66 ps
-     - 13.68 ps
+     - 66.84 ps
+     - 14.01 ps
+     - 224.67 ps
+     - 15.67 ps
    * - ``sgu_partition``, ``func``
      - 39.06 ps
      - 23.15 ps
