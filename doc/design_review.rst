@@ -207,8 +207,10 @@ Each row was run on the design as it stands. Bench runs are the sign-off command
      - Band of 136.62 um from the cut count. The top's global route left 500 gcell edges over
        (t06), at the centre SRAMs' pin edges where the spine's east-west wires peak; a wider
        centre gap and cell keep-outs in front of the pin windows leave 154 (t07), which
-       detailed routing clears with no violation.
-     - Global route without overflow: 154 edges at the top, 19 in the partition (t07, p03).
+       detailed routing clears with no violation. Thirteen later trials moved it but did not
+       clear it: the SRAMs' data pins take every M4 track of their pin windows and the outer
+       SRAMs' wires fill M6 over the inner ones (t08).
+     - Global route without overflow: 154 edges at the top, 19 in the partition (t09, p04).
    * - R8
      - First synthesis counted in r01: partition 16,602, top 47,469. The top's tree and repair
        leave 5,355 hold buffers, 4,099 of them on request port inputs (t01); SRAM clocks run 44
@@ -220,7 +222,7 @@ Each row was run on the design as it stands. Bench runs are the sign-off command
      -
    * - R10
      - Static IR on the power-virus activity: partition 0.18% (p03, M5 straps every 2.7 um),
-       within its 0.4% share. Top VDD 1.01% and VSS 1.04% (t07), within its 2.0% share, after
+       within its 0.4% share. Top VDD 1.01% and VSS 1.04% (t07, and t09 after the hold ECO), within its 2.0% share, after
        M7 pairs over the partitions, full V6 arrays onto their pins and a mesh at twice the
        density (t05). No hot spot stands at either level (``runs/ir-hot-spots.rst``). At 1.25
        times power with both levels added, 1.25 x (1.04 + 0.18) = 1.5%, within 3%.

@@ -705,7 +705,7 @@ the 2.4% is shared out:
 The top takes the larger share because it carries the whole current from
 sparse bumps. The planning estimate of the power virus was 110 to 150 mW at TT, of which
 47 mW is SRAM (32 x 1.0 mW + 6 x 2.5 mW); the runs replaced it
-(224.8 mW in run t07, with each SRAM's Liberty power added to these figures). The
+(225.0 mW in run t09, with each SRAM's Liberty power added to these figures). The
 partition's current travels only from the nearest M7 crossing down
 to its cells. The SRAM figures are estimates, since no characterized SRAM
 power exists.
