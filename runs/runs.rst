@@ -197,3 +197,12 @@ first column gives the lines it comes from. Area is the die.
      - 154 at global route, 0 after detailed route
      - 0
      - 86,507 (284.04 x 304.56)
+   * - release 1.1 (clean checkout, ``make signoff``, ``--release`` at both levels)
+     - both
+     - GDS, SIGNOFF PASS at the release bars, every own check
+     - +39.4; +65.4
+     - 0
+     - +7.9; +13.3
+     - as p04 and t09
+     - 0
+     - as p04 and t09

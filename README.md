@@ -8,15 +8,16 @@ request queue, address generation, slot arbitration, return assembly and the APB
 
 ![Top layout, routed (run t09): four partitions at the corners, the queue SRAM row and logic in the spine](runs/sgu_top.png)
 
-**Status: both levels signed off (runs p04 and t09), after Release 1.0.** Release 1.0 was built
-from a clean checkout of commit `4856a42` (`runs/release-1.0.rst`). Since then one layout change
-landed: the top's hold ECO patches to 16 ps between registers and 20 ps from input ports
-(commit `f9d0262`, `runs/t09-top-hold-margins.rst`), which takes the top's hold at FF from
-+9.0 ps to +13.3 ps. `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of that commit
-rebuilt both layouts (the top's equals the working build's bit for bit), passed every own check,
-and gave SIGNOFF PASS at both levels; the partition's layout is that of p03. The RTL is the frozen
-RTL of commit `fb9559c` (`runs/rtl-freeze.rst`); since the freeze only the testbench and the
-layout scripts changed. The open items are listed below; `signoff/pending` is empty.
+**Status: Release 1.1, both levels signed off.** Release 1.1 is commit `2edde89`
+(`runs/release-1.1.rst`); its layout inputs are those of commit `f9d0262`, which changed the top's
+hold ECO after Release 1.0 (`runs/release-1.0.rst`): the ECO patches to 16 ps between registers
+and 20 ps from input ports, which takes the top's hold at FF from +9.0 ps to +13.3 ps
+(`runs/t09-top-hold-margins.rst`). `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
+`f9d0262` rebuilt both layouts (the top's equals the working build's bit for bit), passed every
+own check and gave SIGNOFF PASS at both levels (runs p04 and t09; the partition's layout is that
+of p03); `signoff run ... --release` on `2edde89` then passed at both levels. The RTL is the
+frozen RTL of commit `fb9559c` (`runs/rtl-freeze.rst`); since the freeze only the testbench and
+the layout scripts changed. The open items are listed below; `signoff/pending` is empty.
 
 ## Targets and results
 
@@ -30,7 +31,7 @@ figures equal those of p03. Each run's record is in `runs/`.
 | Core clock 943 ps, setup at SS | slack at least 0 | partition +39.4 ps; top +65.4 ps | p04; t09 |
 | Hold at FF and SS | slack at least 0 | partition +7.9 ps; top +13.3 ps at FF | p04; t09 |
 | Flat timing across the hierarchy, both modes | slack at least 0 | top setup +48.1 ps at SS, hold +8.3 ps at FF (inside a partition; +13.8 at SS); partition setup +38.9 ps, hold +8.3 ps (own script) | clean build |
-| Scan shift mode, 10 ns | slack at least 0 | setup partition +2.76 ns, top +4.61 ns (flat timing) | p04; clean build |
+| Scan shift mode, 10 ns | slack at least 0 | setup partition +2.76 ns, top +4.59 ns | p04; t09 |
 | Gather throughput | at most 1.0 cycles a vector | 1.0 | bench |
 | Scatter-add throughput | at most 2.0 cycles a vector | 2.0 | bench |
 | Updates to one bin | at most 1.0 cycles an update | 1.0, also at depths 4 and 12 | bench, `make depth` |
@@ -62,7 +63,7 @@ Closed:
 - RTL freeze at commit `fb9559c`, with the outlines, which the limits now hold as goals on
   `die_area_um2` (the `lock` and `goals` checks pass at both levels).
 - Both levels signed off on the rebuilt layouts (p03, t07) and at the release bars (release 1.0),
-  and again after the hold ECO change (p04, t09).
+  and again after the hold ECO change (p04, t09) and at the release bars (release 1.1).
 - The top's hold after the t07 changes: the hold ECO patches endpoints between registers to
   16 ps and those fed from input ports to 20 ps, where the sign-off reads hold tighter than the
   ECO's own timing; the top's hold at FF is +13.3 ps (t06 +11.9, t07 +9.0), so every IR hot-spot
@@ -123,7 +124,7 @@ Known weaknesses:
 - The RTL checks are armed by a simulation-only flag with a start value, so that runs from a random
   start state are judged only after the first reset.
 - The DRC deck runs on a sample of the die's windows, as the sign-off command draws them; the
-  release ran it again with other seeds (`runs/release-1.0.rst`).
+  releases ran it again with other seeds (`runs/release-1.0.rst`, `runs/release-1.1.rst`).
 - The SRAM cells of both GDS files are empty, since the kit has no layout for them; the chip's
   GDS merge must supply them.
 
