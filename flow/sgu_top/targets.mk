@@ -48,8 +48,12 @@ sgu_top_ORFS += PARTITION_LEF=$(sgu_top_PARTITION_LEF) \
   PARTITION_GDS=$(sgu_top_PARTITION_GDS)
 # The synthesized database keeps the partition's master, pins and supply straps included, so a
 # change to the views must redo synthesis, also where the new files are older than the netlist.
+# All three views are prerequisites: the layout flow reads the fast one too, and without it an
+# incremental build kept a fast view of the partition's previous layout.
 sgu_top_VIEWS_STAMP := $(call stamp,sgu_top-views,$(sgu_top_PARTITION_LEF) $(sgu_top_PARTITION_SLOW_LIB) $(sgu_top_PARTITION_FAST_LIB))
-$(sgu_top_WORK)/synth/sgu_top.v: $(sgu_top_PARTITION_LEF) $(sgu_top_PARTITION_SLOW_LIB) $(sgu_top_VIEWS_STAMP)
+$(sgu_top_WORK)/synth/sgu_top.v: $(sgu_top_PARTITION_LEF) $(sgu_top_PARTITION_SLOW_LIB) $(sgu_top_PARTITION_FAST_LIB) \
+    $(sgu_top_VIEWS_STAMP)
+
 
 # The top's placement runs through detailed placement.
 place-sgu_top: dplace-sgu_top
