@@ -1,7 +1,10 @@
 # LIBRARIES AND DATABASE
-define_corners slow fast
+# Sign-off times hold at the typical corner too, where the partitions' typical views give their
+# outputs another clock-to-output than at FF, so hold is judged at both fast and typical.
+define_corners slow fast typical
 foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
 foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
+foreach lib $::env(TYPICAL_LIB_FILES) { read_liberty -corner typical $lib }
 read_db $::env(ODB_FILE)
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -17,6 +20,7 @@ proc extract_and_read {spef} {
   write_spef $spef
   read_spef -corner slow $spef
   read_spef -corner fast $spef
+  read_spef -corner typical $spef
 }
 
 # Port budgets count from the registers' mean clock arrival, so the constraints are read once
@@ -96,16 +100,26 @@ foreach bterm [$block getBTerms] {
 set hold_cell $::env(ECO_HOLD_CELL)
 set short_pins {}
 set widest [expr {max($::env(ECO_HOLD_MARGIN), $::env(ECO_PORT_HOLD_MARGIN))}]
-foreach path [sta::find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
-    -endpoint_path_count 1 -slack_max $widest] {
-  set pin [get_property $path endpoint]
-  set name [get_full_name $pin]
-  set hold [get_property $path slack]
-  if {[$pin is_top_level_port]} {
+# Each endpoint counts at the corner where its hold is least.
+set hold_ends [dict create]
+foreach corner {fast typical} {
+  foreach path [sta::find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $widest] {
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    set hold [get_property $path slack]
+    if {![dict exists $hold_ends $name] || $hold < [lindex [dict get $hold_ends $name] 0]} {
+      dict set hold_ends $name [list $hold [get_property $path startpoint] $corner]
+    }
+  }
+}
+foreach name [lsort [dict keys $hold_ends]] {
+  lassign [dict get $hold_ends $name] hold start corner
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
     puts "hold patch: port $name skipped, hold slack $hold"
     continue
   }
-  set start [get_property $path startpoint]
   if {[$start is_top_level_port]} {
     set margin $::env(ECO_PORT_HOLD_MARGIN)
   } else {
@@ -114,23 +128,23 @@ foreach path [sta::find_timing_paths -path_delay min -corner fast -group_path_co
   if {$hold >= $margin} {
     continue
   }
-  set setup [get_property [get_pins $name] slack_max]
+  set setup [get_property $pin slack_max]
   if {$setup < $::env(ECO_SETUP_GUARD)} {
-    puts "hold patch: $name skipped, hold slack $hold, setup slack $setup"
+    puts "hold patch: $name skipped, hold slack $hold ($corner), setup slack $setup"
     continue
   }
-  lappend short_pins $name $hold $margin
+  lappend short_pins $name $hold $margin $corner
 }
 
 set patch 0
-foreach {name hold margin} $short_pins {
+foreach {name hold margin corner} $short_pins {
   set cells [expr {max(1, int(ceil(($margin - $hold) / $::env(ECO_HOLD_CELL_DELAY))))}]
   for {set cell 0} {$cell < $cells} {incr cell} {
     incr patch
     insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $name] \
       -buffer_name eco_hold_$patch -net_name eco_hold_net_$patch
   }
-  puts "hold patch: $cells cells ahead of $name, hold slack $hold"
+  puts "hold patch: $cells cells ahead of $name, hold slack $hold ($corner)"
 }
 
 # PLACEMENT
@@ -185,6 +199,8 @@ extract_and_read $::env(ECO_DIR)/eco_after.spef
 read_constraints
 report_slack "AFTER ECO"
 report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 \
+  -format end -digits 2
+report_checks -path_delay min -corner typical -group_path_count 10 -endpoint_path_count 1 \
   -format end -digits 2
 
 write_db $::env(ECO_DIR)/5_route.odb

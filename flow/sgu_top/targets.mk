@@ -54,7 +54,6 @@ sgu_top_VIEWS_STAMP := $(call stamp,sgu_top-views,$(sgu_top_PARTITION_LEF) $(sgu
 $(sgu_top_WORK)/synth/sgu_top.v: $(sgu_top_PARTITION_LEF) $(sgu_top_PARTITION_SLOW_LIB) $(sgu_top_PARTITION_FAST_LIB) \
     $(sgu_top_VIEWS_STAMP)
 
-
 # The top's placement runs through detailed placement.
 place-sgu_top: dplace-sgu_top
 
@@ -102,11 +101,13 @@ sgu_top_ECO_PORT_BUFFER = BUFx12f_ASAP7_75t_L
 
 sgu_top_ECO_STAMP := $(call stamp,sgu_top-eco,$(FLOW_DIR)/sgu_top/eco_hold.tcl $(FLOW_DIR)/sgu_top/targets.mk $(sgu_top_SDC))
 $(sgu_top_ECO)/5_route.odb $(sgu_top_ECO)/5_route.sdc: THREADS = $(sgu_top_THREADS)
-$(sgu_top_ECO)/5_route.odb $(sgu_top_ECO)/5_route.sdc &: $(sgu_top_RESULTS)/6_final.odb $(sgu_top_ECO_STAMP)
+$(sgu_top_ECO)/5_route.odb $(sgu_top_ECO)/5_route.sdc &: $(sgu_top_RESULTS)/6_final.odb $(sgu_top_ECO_STAMP) \
+    $(sgu_top_PARTITION_TYPICAL_LIB)
 	mkdir -p $(sgu_top_ECO) $(sgu_top_ECO_LOGS)
 	env ODB_FILE=$< ECO_DIR=$(sgu_top_ECO) SDC_FILES="$(sgu_top_SDC)" \
 	  SLOW_LIB_FILES="$(call asap7_libs,SS) $(sgu_top_MACRO_LIBS) $(sgu_top_PARTITION_SLOW_LIB)" \
 	  FAST_LIB_FILES="$(call asap7_libs,FF) $(sgu_top_MACRO_LIBS) $(sgu_top_PARTITION_FAST_LIB)" \
+	  TYPICAL_LIB_FILES="$(call asap7_libs,TT) $(sgu_top_MACRO_LIBS) $(sgu_top_PARTITION_TYPICAL_LIB)" \
 	  DONT_USE_CELLS='$(ASAP7_DONT_USE)' PLATFORM_DIR=$(ASAP7_DIR) PROJECT_FLOW=$(FLOW_DIR) \
 	  RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
 	  ECO_HOLD_MARGIN=$(sgu_top_ECO_HOLD_MARGIN) ECO_HOLD_CELL_DELAY=$(sgu_top_ECO_HOLD_CELL_DELAY) ECO_HOLD_CELL=$(sgu_top_ECO_HOLD_CELL) ECO_SETUP_GUARD=$(sgu_top_ECO_SETUP_GUARD) \
