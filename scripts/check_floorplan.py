@@ -263,12 +263,28 @@ def check_top(design, sizes, settings, failures):
         failures.check(0 < channel <= 10.0, f"channel between the partition columns {channel:.2f} um (at most 10)")
     queues = sorted(n for n in macros if n.startswith("u_request_queue") or "u_queue_" in n)
     failures.check(len(queues) == 6, f"macros: six queue SRAMs found ({len(queues)})")
-    # Both sets face their pin edges to the band's centre, where the queue input register and
-    # the head buffers sit: the even set (west half) mirrored, the odd set (east half) upright.
+    # Each slice's pair faces its own channel: even k mirrored (pins east), odd k upright (pins
+    # west) to its east at the same height, with no other queue SRAM between them.
     for name in queues:
         orient = macros[name][3]
         expected = "FN" if "even" in name else "N"
-        failures.check(orient == expected, f"macro {name}: {orient}, pins facing the centre (expected {expected})")
+        failures.check(orient == expected, f"macro {name}: {orient}, pins facing its pair's channel (expected {expected})")
+    spans = {}
+    for name in queues:
+        match = re.search(r"u_queue_(even|odd)([0-2])", name)
+        if match:
+            master, x, y, placed = macros[name]
+            spans[match.group(1) + match.group(2)] = footprint(master, x, y, placed, sizes, dbu)
+    for index in range(3):
+        even, odd = spans.get(f"even{index}"), spans.get(f"odd{index}")
+        if even is None or odd is None:
+            failures.check(False, f"queue SRAM pair {index}: even{index} and odd{index} found")
+            continue
+        between = [n for n, box in spans.items() if n not in (f"even{index}", f"odd{index}")
+                   and box[0] < odd[0] and box[2] > even[2]]
+        failures.check(even[2] < odd[0] and abs(even[1] - odd[1]) < 0.01 and not between,
+                       f"queue SRAM pair {index}: odd{index} {odd[0] - even[2]:.2f} um east of even{index} at the same height"
+                       f" with {len(between)} SRAMs between (expected a channel and none)")
 
 
 def check_chains(design, target, failures):

@@ -53,9 +53,14 @@ export CORE_M5_PITCH = 2.7
 export POST_PDN_TCL = $(LEVEL_FLOW)/pins.tcl
 
 # PLACEMENT
-export PLACE_DENSITY = 0.62
+# The logic fills the strip below the SRAM row, where M2 and M4 carried up to 80% of their
+# tracks across the whole width, and the placer's routing estimate ended with its most crowded
+# 1% of gcells at 1.2 times its target. At 0.58, with routes looked at from an earlier overflow
+# and a target of 0.9, the global route has no overflow (runs t10).
+export PLACE_DENSITY = 0.58
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export GLOBAL_PLACEMENT_ARGS = -routability_check_overflow 0.6 -routability_target_rc_metric 0.9
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_FLOW)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(LEVEL_FLOW)/detail_place.tcl
 export SCAN_CHAINS = clk 0 10

@@ -34,17 +34,17 @@ export POST_FLOORPLAN_TCL = $(LEVEL_FLOW)/floorplan.tcl
 export REMOVE_ABC_BUFFERS = 0
 
 # MACROS
-# Partitions at the corners, the queue SRAMs in one row across the middle of the band, each
-# set with its pin edges toward the centre. The east-west wires of the spine peak between the
-# two centre SRAMs (queue write data to every SRAM, read data to the head buffers, the issue
-# fan-out and the return data), and the centre SRAMs' pin edges cut M2 and M4 just there, so
-# the centre gap is as wide as the row allows (17.28 um, which left the global route 98
-# overflowed edges in place of 500), and no cells stand in the first 6.48 um in front of the
-# centre pin windows (74).
+# Partitions at the corners. The queue SRAMs stand in one row across the band as three pairs,
+# one for each slice of the queue entry, each pair's pin edges facing a channel of
+# SRAM_PAIR_CHANNEL (macro_place.tcl). With all three pairs, the back-to-back gaps and
+# SRAM_EDGE at each end, the row fills the die's width. No cells stand in the first 6.48 um in
+# front of each pin window, nor in a strip of PIN_STRIP in front of each partition's pins.
 export MACRO_PLACEMENT_TCL = $(LEVEL_FLOW)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(PROJECT_FLOW)/common/check_macros.tcl
-export SRAM_CENTRE_GAP = 17.28
-export SRAM_CHANNEL = 8.64
+export SRAM_PAIR_CHANNEL = 24.3
+export SRAM_EDGE = 2.7
+export SRAM_ROW_OFFSET = 6.48
+export PIN_STRIP = 6.48
 export PIN_KEEPOUT_WIDTH = 6.48
 export PIN_KEEPOUT_HEIGHT = 30
 export MACRO_ROWS_HALO_X = 2.16
@@ -54,7 +54,9 @@ export POST_TAPCELL_TCL = $(LEVEL_FLOW)/tapcell.tcl
 
 # POWER GRID, PINS AND BUMPS
 # Each M5 strap takes M3 and M4 tracks at every rail for its via stacks, which showed as
-# columns of overflowed gcells in the band, so the band keeps its 5.4 um M5 pitch.
+# columns of overflowed gcells in the band, so the band keeps its 5.4 um M5 pitch. The band's
+# M6 straps are 0.16 um wide, so that they take fewer of the M6 tracks beside the SRAM row
+# (pdn.tcl).
 export PDN_TCL = $(LEVEL_FLOW)/pdn.tcl
 export CORE_M5_PITCH = 5.4
 export POST_PDN_TCL = $(LEVEL_FLOW)/post_pdn.tcl
@@ -69,6 +71,12 @@ export PRE_FINAL_REPORT_TCL = $(LEVEL_FLOW)/layer_rc.tcl
 export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# With the stock settings the placer's routing estimate ended with its most crowded 1% of
+# gcells at 1.2 to 1.3 times its target, since the spreading had met its density goal before
+# the cells in crowded gcells had been swollen enough. Routes are looked at from an earlier
+# overflow, against a target of 0.85, and cells swell more steeply with crowding.
+export GLOBAL_PLACEMENT_ARGS = -routability_check_overflow 0.6 -routability_target_rc_metric 0.85 \
+  -routability_inflation_ratio_coef 4
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_FLOW)/global_place.tcl
 export SCAN_CHAINS = clk 40 20 pclk 60 1
 export SCAN_MAX_LENGTH = 1000

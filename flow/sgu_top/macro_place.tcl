@@ -39,11 +39,15 @@ set centre_left $partition_width
 set centre_right $east
 
 # QUEUE SRAMS
-# Each set of three stands in one row across the middle of the band, which leaves M4 free above
-# and below it for the east-west buses. Both sets face their pin edges to the centre, where the
-# queue input register and the head buffers meet them: the even set mirrored in the west half,
-# the odd set upright in the east half, set 0 nearest the centre. A pin channel separates each
-# SRAM's pin edge from the back of its neighbour.
+# A queue entry is 739 bits across three SRAMs of 256 bits, the same slices in both sets, and
+# slice k of the staging register writes both even k and odd k, whose read data load the head
+# buffers' slice k. So each slice stands as a pair, even k mirrored with its pins east and odd k
+# upright with its pins west, facing each other across a channel that holds the slice's staging
+# and head buffer registers: every SRAM wire stays in its own channel and none crosses another
+# SRAM. Slice 0, which holds the word addresses that the issue decodes, is the centre pair; slices
+# 1 and 2 stand west and east, back to back with it. (With each set in one half of the row, the
+# outer SRAMs' 1,000 wires crossed the inner ones on M6, the only horizontal layer over an SRAM,
+# and the global route overflowed at the centre pin windows: run t08.)
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_64x256" && [regexp {u_queue_(even|odd)([0-2])[./]} [$inst getName] -> set index]} {
@@ -56,58 +60,62 @@ if {[dict size $srams] != 6} {
 set master [[dict get $srams even0] getMaster]
 set sram_width [expr {[$master getWidth] / double($dbu)}]
 set sram_height [expr {[$master getHeight] / double($dbu)}]
-set gap $::env(SRAM_CENTRE_GAP)
-set channel $::env(SRAM_CHANNEL)
+set channel $::env(SRAM_PAIR_CHANNEL)
+set edge $::env(SRAM_EDGE)
 
 # The SRAM's pins lie on M4 tracks when its origin is a multiple of the M4 pitch, and its
-# sides on the site grid.
+# sides on the site grid. The row stands SRAM_ROW_OFFSET above the band's middle: the half below
+# it carries more east-west wires (the return path and the east partitions' slots).
 set m4_pitch [expr {[[[[ord::get_db] getTech] findLayer M4] getPitch] / double($dbu)}]
-set row_bottom [expr {round(($band_bottom + $band_top - $sram_height) / 2 / $m4_pitch) * $m4_pitch}]
+set row_bottom [expr {round((($band_bottom + $band_top - $sram_height) / 2 + $::env(SRAM_ROW_OFFSET)) / $m4_pitch) * $m4_pitch}]
 set site [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
-for {set index 0} {$index < 3} {incr index} {
-  set step [expr {$index * ($sram_width + $channel)}]
-  set x [expr {floor(($centre_left - $gap - $sram_width - $step) / $site) * $site}]
-  place_macro -macro_name [[dict get $srams even$index] getName] -location [list $x $row_bottom] -orientation MY -exact
-  set x [expr {ceil(($centre_right + $gap + $step) / $site) * $site}]
-  place_macro -macro_name [[dict get $srams odd$index] getName] -location [list $x $row_bottom] -orientation R0 -exact
+set pair_width [expr {2 * $sram_width + $channel}]
+set starts [list [expr {ceil($edge / $site) * $site}] \
+  [expr {round(($die_width - $pair_width) / 2 / $site) * $site}] \
+  [expr {floor(($die_width - $edge - $pair_width) / $site) * $site}]]
+set backs {}
+foreach start $starts index {1 0 2} {
+  set west $start
+  set east [expr {round(($start + $sram_width + $channel) / $site) * $site}]
+  place_macro -macro_name [[dict get $srams even$index] getName] -location [list $west $row_bottom] -orientation MY -exact
+  place_macro -macro_name [[dict get $srams odd$index] getName] -location [list $east $row_bottom] -orientation R0 -exact
+  lappend backs $west [expr {$east + $sram_width}]
 }
 dict for {name inst} $srams {
   $inst setPlacementStatus FIRM
 }
 
 # BLOCKAGES
-# No cells in the pin channels between queue SRAMs, which their pins need for escape, or in the
-# vertical channel beside the partitions, which carries the APB and test wires to the band.
+# No cells in the gaps where two pairs stand back to back, or in the vertical channel beside
+# the partitions, which carries the APB and test wires to the band. A gap's blockage reaches
+# out to the first whole row beyond the halo in which rows are cut round the SRAMs, so that no
+# short row piece sticks out of it.
 proc blockage {block dbu x0 y0 x1 y1} {
   odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
 }
-# A pin channel's blockage reaches out to the first whole row beyond the halo in which rows are
-# cut round the SRAMs, so that no short row piece sticks out of it.
 set halo [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-foreach set {even odd} {
-  foreach {first second} {0 1 1 2} {
-    set box0 [[dict get $srams $set$first] getBBox]
-    set box1 [[dict get $srams $set$second] getBBox]
-    set x0 [expr {min([$box0 xMax], [$box1 xMax])}]
-    set x1 [expr {max([$box0 xMin], [$box1 xMin])}]
-    set y0 [expr {([$box0 yMin] - $halo) / $row_height * $row_height}]
-    set y1 [expr {-((-[$box0 yMax] - $halo) / $row_height) * $row_height}]
-    blockage $block 1 $x0 $y0 $x1 $y1
+set box0 [[dict get $srams even0] getBBox]
+set y0 [expr {([$box0 yMin] - $halo) / $row_height * $row_height}]
+set y1 [expr {-((-[$box0 yMax] - $halo) / $row_height) * $row_height}]
+foreach {x0 x1} [lrange $backs 1 end-1] {
+  if {$x1 <= $x0} {
+    utl::error FLW 985 "macro placement: the SRAM pairs overlap"
   }
+  blockage $block $dbu $x0 [expr {$y0 / double($dbu)}] $x1 [expr {$y1 / double($dbu)}]
 }
+
 # PIN KEEP-OUTS
-# The centre SRAMs' pins take every M4 track of their pin windows, so each pin's wire leaves on
-# M4 and turns to another layer only a few microns out, while east-west wires pass there on M2
-# and M6 alone. No cells stand in that first stretch in front of a window, so that their own
-# wires do not crowd it further.
+# The SRAMs' pins take every M4 track of their pin windows, so each pin's wire leaves on M4 and
+# turns to another layer only a few microns out. No cells stand in that first stretch in front
+# of a window, so that their own wires do not crowd it further.
 # The keep-out starts behind the end cells of the rows that are cut round the SRAM.
 set keepout $::env(PIN_KEEPOUT_WIDTH)
 set keepout_start [expr {$::env(MACRO_ROWS_HALO_X) + 0.54}]
 set keepout_top [expr {$row_bottom + $::env(PIN_KEEPOUT_HEIGHT)}]
 set keepout_bottom [expr {$row_bottom - $::env(MACRO_ROWS_HALO_Y)}]
-foreach {name side} {even0 left odd0 right} {
+foreach {name side} {even0 left even1 left even2 left odd0 right odd1 right odd2 right} {
   set box [[dict get $srams $name] getBBox]
   if {$side eq "left"} {
     set x0 [expr {[$box xMax] / double($dbu) + $keepout_start}]
@@ -119,8 +127,20 @@ foreach {name side} {even0 left odd0 right} {
   blockage $block $dbu $x0 $keepout_bottom $x1 $keepout_top
 }
 
+# PARTITION PIN STRIPS
+# Each partition's pins fill the half of its band edge nearest the die centre. In the mirrored
+# east copies the slots whose data come from the west stand east of those whose data come from
+# the east, so their wires cross right at the pin edge; with cells there, those runs all fell
+# into the first gcell rows and overflowed. A strip without cells in front of each pin row lets
+# them spread over the band.
+set strip $::env(PIN_STRIP)
+set pin_span [expr {$partition_width / 2}]
+foreach {x0 x1} [list [expr {$centre_left - $pin_span}] $centre_left $centre_right [expr {$centre_right + $pin_span}]] {
+  blockage $block $dbu $x0 $band_bottom $x1 [expr {$band_bottom + $strip}]
+  blockage $block $dbu $x0 [expr {$band_top - $strip}] $x1 $band_top
+}
 blockage $block $dbu $centre_left 0 $centre_right $band_bottom
 blockage $block $dbu $centre_left $band_top $centre_right $die_height
 
-utl::info FLW 984 [format "macros: band %.2f to %.2f um, SRAM row at %.3f um, centre gap %.2f um, pin channels %.2f um" \
-  $band_bottom $band_top $row_bottom $gap $channel]
+utl::info FLW 984 [format "macros: band %.2f to %.2f um, SRAM row at %.3f um, three SRAM pairs with %.2f um channels" \
+  $band_bottom $band_top $row_bottom $channel]

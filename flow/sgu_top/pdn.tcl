@@ -12,11 +12,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # SPINE GRID
 # In the band as in the partition: rails on M1 and M2, vertical M5 and horizontal M6 straps.
+# M6 is the band's widest horizontal layer for signals, and the only one over the SRAMs, so
+# its straps are thin: 0.16 um in place of 0.288 um left the global route 1 overflowed edge
+# in place of 9 (runs t10).
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(CORE_M5_PITCH) -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.16 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 straps in the band. Over the partitions their own grid below takes M7.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
