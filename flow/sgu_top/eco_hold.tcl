@@ -189,6 +189,70 @@ foreach name $touched {
 global_route -end_incremental
 detailed_route -output_drc $::env(ECO_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
 
+# TAPS
+# Rows keep no taps under the blockages in front of the partitions' pin rows (tapcell.tcl), so
+# the fill that later stands in those rows would lie farther than the kit's 30 um from a tap.
+# Now that no cell is placed or moved any more, each row gets a tap wherever a point of it lies
+# farther than ECO_TAP_DISTANCE from the nearest one, on the first free site there.
+# The placement blockages have done their work once the ECO's cells stand; they become soft, so
+# that the placement check accepts taps under the strips.
+foreach blockage [$block getBlockages] {
+  $blockage setSoft
+}
+set tap_master [[ord::get_db] findMaster $::env(ECO_TAP_CELL)]
+set tap_width [$tap_master getWidth]
+set reach [expr {round($::env(ECO_TAP_DISTANCE) * [$block getDbUnitsPerMicron])}]
+set row_cells [dict create]
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] [string match TAPCELL* [[$inst getMaster] getName]]]
+}
+set taps_added 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set site [[$row getSite] getWidth]
+  set cells [expr {[dict exists $row_cells [$box yMin]] ? [dict get $row_cells [$box yMin]] : {}}]
+  set cells [lmap cell $cells {if {[lindex $cell 1] <= [$box xMin] || [lindex $cell 0] >= [$box xMax]} continue; set cell}]
+  set taps [lsort -integer [lmap cell $cells {if {![lindex $cell 2]} continue; expr {([lindex $cell 0] + [lindex $cell 1]) / 2}}]]
+  set x [$box xMin]
+  while {$x < [$box xMax]} {
+    set near ""
+    foreach tap $taps {
+      if {abs($tap - $x) <= $reach} { set near $tap; break }
+    }
+    if {$near ne ""} {
+      set x [expr {$near + $reach + $site}]
+      continue
+    }
+    # the first free site at or after x that takes a tap
+    set spot [expr {[$box xMin] + ($x - [$box xMin]) / $site * $site}]
+    set placed 0
+    while {$spot + $tap_width <= [$box xMax]} {
+      set free 1
+      foreach cell $cells {
+        if {[lindex $cell 0] < $spot + $tap_width && $spot < [lindex $cell 1]} { set free 0; break }
+      }
+      if {$free} {
+        incr taps_added
+        set tap [odb::dbInst_create $block $tap_master eco_tap_$taps_added]
+        $tap setOrient [$row getOrient]
+        $tap setLocation $spot [$box yMin]
+        $tap setPlacementStatus FIRM
+        lappend cells [list $spot [expr {$spot + $tap_width}] 1]
+        lappend taps [expr {$spot + $tap_width / 2}]
+        set placed 1
+        break
+      }
+      incr spot $site
+    }
+    if {!$placed} {
+      utl::error FLW 1021 "taps: no free site for a tap in row [$row getName] from x [expr {$x / 1000.0}] um"
+    }
+  }
+}
+puts "taps added: $taps_added"
+
 # FILL AND SUPPLIES
 filler_placement $fill_masters
 global_connect

@@ -98,6 +98,9 @@ sgu_top_ECO_HOLD_CELL_DELAY = 10
 sgu_top_ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
 sgu_top_ECO_SETUP_GUARD = 40
 sgu_top_ECO_PORT_BUFFER = BUFx12f_ASAP7_75t_L
+# The kit's tap rule asks for a tap within 30 um of every cell; the stock tapcell spacing is 25.
+sgu_top_ECO_TAP_CELL = TAPCELL_ASAP7_75t_L
+sgu_top_ECO_TAP_DISTANCE = 25
 
 sgu_top_ECO_STAMP := $(call stamp,sgu_top-eco,$(FLOW_DIR)/sgu_top/eco_hold.tcl $(FLOW_DIR)/sgu_top/targets.mk $(sgu_top_SDC))
 $(sgu_top_ECO)/5_route.odb $(sgu_top_ECO)/5_route.sdc: THREADS = $(sgu_top_THREADS)
@@ -113,6 +116,7 @@ $(sgu_top_ECO)/5_route.odb $(sgu_top_ECO)/5_route.sdc &: $(sgu_top_RESULTS)/6_fi
 	  ECO_HOLD_MARGIN=$(sgu_top_ECO_HOLD_MARGIN) ECO_HOLD_CELL_DELAY=$(sgu_top_ECO_HOLD_CELL_DELAY) ECO_HOLD_CELL=$(sgu_top_ECO_HOLD_CELL) ECO_SETUP_GUARD=$(sgu_top_ECO_SETUP_GUARD) \
 	  ECO_PORT_HOLD_MARGIN=$(sgu_top_ECO_PORT_HOLD_MARGIN) \
 	  ECO_PORT_BUFFER=$(sgu_top_ECO_PORT_BUFFER) \
+	  ECO_TAP_CELL=$(sgu_top_ECO_TAP_CELL) ECO_TAP_DISTANCE=$(sgu_top_ECO_TAP_DISTANCE) \
 	  $(PNR_CMD) $(FLOW_DIR)/sgu_top/eco_hold.tcl > $(sgu_top_ECO_LOGS)/5_4_eco_hold.log 2>&1 \
 	  || (tail -n 30 $(sgu_top_ECO_LOGS)/5_4_eco_hold.log; exit 1)
 	grep -A1 -E "^(BEFORE|AFTER) ECO|^worst slack|^tns|violating endpoints|cells added" \
