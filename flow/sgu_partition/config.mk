@@ -55,7 +55,7 @@ export POST_PDN_TCL = $(LEVEL_FLOW)/pins.tcl
 # PLACEMENT
 # The logic fills the strip below the SRAM row, where M2 and M4 carried up to 80% of their
 # tracks across the whole width, and the placer's routing estimate ended with its most crowded
-# 1% of gcells at 1.2 times its target. At 0.58, with routes looked at from an earlier overflow
+# 1% of gcells at 1.02 times its target. At 0.58, with routes looked at from an earlier overflow
 # and a target of 0.9, the global route has no overflow (runs t10).
 export PLACE_DENSITY = 0.58
 export GPL_TIMING_DRIVEN = 1
