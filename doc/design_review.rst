@@ -209,8 +209,12 @@ Each row was run on the design as it stands. Bench runs are the sign-off command
        centre gap and cell keep-outs in front of the pin windows leave 154 (t07), which
        detailed routing clears with no violation. Thirteen later trials moved it but did not
        clear it: the SRAMs' data pins take every M4 track of their pin windows and the outer
-       SRAMs' wires fill M6 over the inner ones (t08).
-     - Global route without overflow: 154 edges at the top, 19 in the partition (t09, p04).
+       SRAMs' wires fill M6 over the inner ones (t08). The queue SRAMs then stood as three slice
+       pairs, each facing a channel of its own, with the row 6.48 um above the band's middle,
+       cell-free strips in front of the partition pins, thinner band M6 straps and stronger
+       routability spreading; the partition at density 0.58. Both global routes end with no
+       overflowed gcell edge (t10, p05).
+     - 
    * - R8
      - First synthesis counted in r01: partition 16,602, top 47,469. The top's tree and repair
        leave 5,355 hold buffers, 4,099 of them on request port inputs (t01); SRAM clocks run 44
@@ -224,9 +228,11 @@ Each row was run on the design as it stands. Bench runs are the sign-off command
      - Static IR on the power-virus activity: partition 0.18% (p03, M5 straps every 2.7 um),
        within its 0.4% share. Top VDD 1.01% and VSS 1.04% (t07, and t09 after the hold ECO), within its 2.0% share, after
        M7 pairs over the partitions, full V6 arrays onto their pins and a mesh at twice the
-       density (t05). No hot spot stands at either level (``runs/ir-hot-spots.rst``). At 1.25
-       times power with both levels added, 1.25 x (1.04 + 0.18) = 1.5%, within 3%.
-     -
+       density (t05). No hot spot stood at either level on t09 and p04
+       (``runs/ir-hot-spots.rst``). On t10 and p05: partition 0.19%, top VDD 1.03% and VSS
+       1.06%; at 1.25 times power with both levels added, 1.25 x (1.063 + 0.189) = 1.6%,
+       within 3%.
+     - Three IR hot spots at the top on t10, beside the west pair's even SRAM.
    * - S1
      - ``ordering`` passes the second-review cases (gather and scatter-add form); the bank
        pipeline model covers them.

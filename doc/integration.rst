@@ -8,9 +8,10 @@ delivered as the hardened top ``sgu_top``, which contains four copies of the
 hardened partition ``sgu_partition``. The chip needs only the top's views.
 The partition's are delivered for reference and for flat analysis.
 
-The figures below come from the top's layout of run t09 (after its hold ECO)
-and the partition's layout of run p03 (recorded again as p04), both rebuilt
-bit for bit from a clean checkout of commit ``f9d0262``.
+The figures below come from the top's layout of run t10 (after its ECO) and
+the partition's layout of run p05, both rebuilt from a clean checkout of
+commit ``342ba0b``. Release 1.1 (layouts t09 and p04) had the same outline,
+supply and clocks; its pin positions and figures differ.
 
 Outline and pins
 ================
@@ -29,24 +30,24 @@ are pin centres measured from the lower left corner.
      - Layers
    * - west (y)
      - ``rst_n``
-     - 85.40
-     - M4
+     - 85.07
+     - M6
    * - west (y)
      - ``req_valid``, ``req_opcode``, ``req_mask``, ``req_base``,
        ``req_index``, ``req_data``, ``req_ready``
-     - 89.17 to 184.28
+     - 85.12 to 184.96
      - M4, M6
    * - west (y)
      - ``clk``
-     - 148.09
-     - M4
+     - 144.72
+     - M6
    * - west (y)
      - ``ret_valid``, ``ret_ready``, ``ret_data``
-     - 84.83 to 216.64
+     - 88.57 to 214.10
      - M4, M6
    * - south (x)
      - ``scan_in``, ``scan_out``
-     - 137.39 to 146.65
+     - 137.38 to 146.65
      - M3, M5, M7
    * - south (x)
      - ``pclk``, ``presetn``, APB, ``scan_en``, ``test_mode``
@@ -91,14 +92,14 @@ power-virus power, shared between the levels:
    * - top (bumps to partition pins)
      - 2.0%
      - 2.5%
-     - 1.01% VDD, 1.04% VSS (run t09)
+     - 1.03% VDD, 1.06% VSS (run t10)
    * - partition (its pins to its cells)
      - 0.4%
      - 0.5%
-     - 0.18% VDD, 0.17% VSS (run p04)
+     - 0.19% VDD, 0.17% VSS (run p05)
 
-Power at the power-virus workload, at TT, is 225.0 mW for the whole unit
-(run t09) and 40.2 mW for one partition (run p04). The sign-off's power adds
+Power at the power-virus workload, at TT, is 220.6 mW for the whole unit
+(run t10) and 40.3 mW for one partition (run p05). The sign-off's power adds
 the specification's 1.0 mW for each 256x32 SRAM and 2.5 mW for each 64x256
 SRAM to the power that each SRAM's Liberty model already gives, so these
 figures and the drops above are estimates on the high side.
@@ -134,8 +135,9 @@ Port timing
 
 Port budgets count from the mean arrival of the port's clock at the block's
 own registers (the partitions' registers lie inside their macros and are not
-counted). The port registers lie within 47 ps of that mean, and the release
-build measured 31.7 ps at SS. The delays below are those outside the block.
+counted). The port registers lie within 47 ps of that mean, and the build of
+run t10 measured 20.2 ps at SS (Release 1.1: 31.7 ps). The delays below are
+those outside the block.
 
 .. list-table::
    :header-rows: 1
@@ -250,7 +252,7 @@ analysis, as the sign-off does. Each written SDC is read back at each corner
 in a fresh session on ``LEVEL.v`` and ``LEVEL.spef``, and must give the same
 worst slack and the same ``check_setup`` report as the source constraints.
 The 29 unread ``apb_wdata`` bits remain as unconstrained endpoints in both.
-On the layouts of runs t09 and p03 (the clean build of ``f9d0262``) the read-back gave:
+On the layouts of runs t10 and p05 (the clean build of ``342ba0b``) the read-back gave:
 
 .. list-table::
    :header-rows: 1
@@ -261,15 +263,15 @@ On the layouts of runs t09 and p03 (the clean build of ``f9d0262``) the read-bac
      - Setup FF
      - Hold FF
    * - ``sgu_top``, ``func``
-     - 66.84 ps
-     - 14.01 ps
-     - 224.67 ps
-     - 15.67 ps
+     - 19.47 ps
+     - 17.90 ps
+     - 211.57 ps
+     - 15.79 ps
    * - ``sgu_partition``, ``func``
-     - 39.06 ps
-     - 23.15 ps
-     - 150.52 ps
-     - 8.32 ps
+     - 33.23 ps
+     - 20.76 ps
+     - 137.22 ps
+     - 5.85 ps
 
 These slacks are those of the one reference register and differ slightly from
 the sign-off's, which picks the register at each corner on its own.

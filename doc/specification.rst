@@ -596,20 +596,31 @@ columns. We read "channel" as the gap between a partition and its neighbour
 10 um. The band holds all top logic and the queue SRAMs:
 
 * west end: port registers and address generation,
-* west half: the even queue set and the return buffer,
-* east half: the odd queue set,
-* centre: head buffers, slot arbitration, credit counters, and the issue and
-  return registers at the partition pins,
+* the queue SRAM row across the band, as three slice pairs (below),
+* centre: head buffers' word-address slice, slot arbitration, credit counters,
+  and the issue and return registers at the partition pins,
 * south-centre: the APB block, reached through the southern vertical channel.
 
-The six queue macros stand in one row across the middle of the band, the
-even set in the west half and the odd set in the east half, with their pin
-edges toward the centre (even set MY, odd set R0). The queue input register
-and both head buffers sit at the centre beside the issue logic, so each set's
-write and read buses start and end there. Facing the pins west would add the
-width of a set to each of some 1,500 read and write wires.
+A queue entry is 739 bits over three SRAMs of 256 bits, the same slices in
+both sets, and slice k of the staging register writes ``u_queue_even<k>`` and
+``u_queue_odd<k>``, whose read data load slice k of the head buffers. The six
+macros therefore stand in one row as three pairs: even k mirrored (MY, pins
+east) and odd k upright (R0, pins west), facing a 24.3 um channel that holds
+the slice's staging and head buffer registers. Slice 0, which holds the word
+addresses that the issue decodes, is the centre pair, and slices 1 and 2
+stand west and east of it, back to back. The row stands 6.48 um above the
+band's middle, where the lower half carries more east-west wires.
 
-The band's height comes from a cut count. Only M4 and M6 run east-west for
+The first floorplan of the SGU architecture plan (section Floorplan) put the
+even set in the west half and the odd set in the east half, pins toward the
+centre. On that row the outer SRAMs' wires
+crossed the inner SRAMs on M6, the only horizontal layer over an SRAM, and
+every set's pins met at the centre gap: the global route overflowed there by
+154 gcell edges (run t07). The paired row keeps every SRAM wire in its own
+channel, and the global route ends without overflow (run t10).
+
+The band's height comes from a cut count, made for the first floorplan's row
+and kept with the outline at the RTL freeze. Only M4 and M6 run east-west for
 signals, since M2 serves the cells and M8 and M9 carry power. A north-south
 cut between the even queue set and the centre carries the write entry to the
 odd set (739 bits), the even set's read entry (739) and the return data

@@ -63,6 +63,18 @@ Changes
      - 1.015% / 1.036% -> 1.015% / 1.036%; 0 spots
      - +65.3 / +9.0 -> +65.4 / +13.3
      - 154 edges (the layout before the ECO is t07's); the ECO added or resized 5,486 cells
+   * - 5. Global route without overflow (``411cfb7``, ``342ba0b``, runs t10 and p05,
+       ``runs/t10-global-route-without-overflow.rst``)
+     - Not an IR change: the queue SRAMs as slice pairs with the row 6.48 um higher, cell-free
+       strips in front of the partition pins, band M6 straps 0.16 um wide in place of 0.288 um,
+       the partition at density 0.58.
+     - top: three new spots beside the west pair's even SRAM, VSS 1.063% and 1.026% below its
+       corner (the request port's input registers and hold buffers, a clock buffer), VDD 1.034%
+       at its pin edge (repair buffers)
+     - partition 0.182% / 0.169% -> 0.189% / 0.167%, no spot; top 1.015% / 1.036% ->
+       1.034% / 1.063%; 0 spots -> 3 (open)
+     - partition +39.4 / +7.9 -> +34.8 / +6.1; top +65.4 / +13.3 -> +20.0 / +14.2
+     - top 154 -> 0 edges, partition 19 -> 0
 
 Changes 2 and 3 were built and measured together, so their parts of the top's figures are not
 separated. Together they ended 2.9 ps of hold below their start (setup gained 28.1 ps), which the
@@ -76,11 +88,14 @@ No strap was added in the band, because the band's M5 via stacks already make co
 overflowed gcells there (run t07).
 
 At 1.25 times the power-virus power, both levels added: 1.25 x (1.036 + 0.182) = 1.52%,
-against the specification's 3%.
+against the specification's 3% (after change 5: 1.25 x (1.063 + 0.189) = 1.57%).
+
+Change 5 loses setup at both levels and partition hold, and brings three spots back at the top;
+the record of run t10 gives the cause of each. The spots are open.
 
 Not run
 -------
 
-- The check passes on both levels now; it was seen to fail on a copy of the top's VDD file with
-  a raised cluster (``make ir-hot-spots-fault``, in ``make signoff``).
+- The check passed on both levels after change 4 and fails at the top after change 5; it was
+  seen to fail on a copy of the top's VDD file with a raised cluster (``make ir-hot-spots-fault``, in ``make signoff``).
 - Changes 2 and 3 were not measured alone.

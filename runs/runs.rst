@@ -206,3 +206,31 @@ first column gives the lines it comes from. Area is the die.
      - as p04 and t09
      - 0
      - as p04 and t09
+   * - t10 global route trials at both levels (``runs/t10-global-route-without-overflow.rst``)
+     - both
+     - global route (trials f1 and f2 to the end of the flow and the sign-off's slack check)
+     - top -16.3 to +33.6, partition +26.6 to +42.7 after the tree
+     - not read
+     - not read
+     - top 0 to 14,953 (t07: 154); partition 0 to 2 (p03: 19)
+     - not routed
+     - as p04 and t09
+   * - p05 partition at density 0.58 with stronger routability spreading, SIGNOFF PASS
+     - partition
+     - GDS, whole sign-off with ``--record`` (clean checkout of ``342ba0b``)
+     - +34.8
+     - 0
+     - +6.1
+     - 0 at global route, 0 after detailed route
+     - 0
+     - 11,508 (137.052 x 83.97)
+   * - t10 queue SRAMs as slice pairs, pin strips, row offset, thin band M6 straps, SIGNOFF PASS
+     - top
+     - GDS and ECO, whole sign-off with ``--record`` (clean checkout of ``342ba0b``); own IR
+       hot-spot check fails (3 spots)
+     - +20.0
+     - 0
+     - +14.2
+     - 0 at global route, 0 after detailed route
+     - 0
+     - 86,507 (284.04 x 304.56)

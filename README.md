@@ -6,47 +6,47 @@ built in ASAP7 for 1.06 GHz (943 ps) at the slow corner, as four hardened partit
 (`sgu_partition`, eight banks each) at the corners of a top (`sgu_top`) whose spine holds the
 request queue, address generation, slot arbitration, return assembly and the APB registers.
 
-![Top layout, routed (run t09): four partitions at the corners, the queue SRAM row and logic in the spine](runs/sgu_top.png)
+![Top layout, routed (run t10): four partitions at the corners, the queue SRAMs as three slice pairs across the spine, and its logic](runs/sgu_top.png)
 
-**Status: Release 1.1, both levels signed off.** Release 1.1 is commit `2edde89`
-(`runs/release-1.1.rst`); its layout inputs are those of commit `f9d0262`, which changed the top's
-hold ECO after Release 1.0 (`runs/release-1.0.rst`): the ECO patches to 16 ps between registers
-and 20 ps from input ports, which takes the top's hold at FF from +9.0 ps to +13.3 ps
-(`runs/t09-top-hold-margins.rst`). `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
-`f9d0262` rebuilt both layouts (the top's equals the working build's bit for bit), passed every
-own check and gave SIGNOFF PASS at both levels (runs p04 and t09; the partition's layout is that
-of p03); `signoff run ... --release` on `2edde89` then passed at both levels. The RTL is the
-frozen RTL of commit `fb9559c` (`runs/rtl-freeze.rst`); since the freeze only the testbench and
-the layout scripts changed. The open items are listed below; `signoff/pending` is empty.
+**Status: both levels signed off on layouts whose global routes end without overflow (runs p05
+and t10); the top's own IR hot-spot check fails (3 spots), and no release has been made of these
+layouts.** `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit `342ba0b` rebuilt
+both layouts and gave SIGNOFF PASS at both levels; the own IR hot-spot check failed at the top
+and every other own check passed (`runs/t10-global-route-without-overflow.rst`). Later commits
+change records, documents and one comment in `flow/sgu_partition/config.mk`. The last release is
+Release 1.1, commit `2edde89` (`runs/release-1.1.rst`, layouts of runs p04 and t09, every own
+check passed there). The RTL is the frozen RTL of commit `fb9559c` (`runs/rtl-freeze.rst`); since
+the freeze only the testbench and the layout scripts changed. The open items are listed below;
+`signoff/pending` is empty.
 
 ## Targets and results
 
-The sign-off figures come from runs p04 and t09, the whole sign-off of each level with `--record`
-on a clean checkout of commit `f9d0262` (layouts rebuilt by `make signoff` there), and the own
-checks' ("clean build" below) from the same `make signoff` run. The partition's layout and
-figures equal those of p03. Each run's record is in `runs/`.
+The sign-off figures come from runs p05 and t10, the whole sign-off of each level with `--record`
+on a clean checkout of commit `342ba0b` (layouts rebuilt by `make signoff` there), and the own
+checks' ("clean build" below) from the same `make signoff` run. Each run's record is in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock 943 ps, setup at SS | slack at least 0 | partition +39.4 ps; top +65.4 ps | p04; t09 |
-| Hold at FF and SS | slack at least 0 | partition +7.9 ps; top +13.3 ps at FF | p04; t09 |
-| Flat timing across the hierarchy, both modes | slack at least 0 | top setup +48.1 ps at SS, hold +8.3 ps at FF (inside a partition; +13.8 at SS); partition setup +38.9 ps, hold +8.3 ps (own script) | clean build |
-| Scan shift mode, 10 ns | slack at least 0 | setup partition +2.76 ns, top +4.59 ns | p04; t09 |
+| Core clock 943 ps, setup at SS | slack at least 0 | partition +34.8 ps; top +20.0 ps | p05; t10 |
+| Hold at FF, TT and SS | slack at least 0 | partition +6.1 ps; top +14.2 ps at FF | p05; t10 |
+| Flat timing across the hierarchy, both modes | slack at least 0 | top setup +27.0 ps at SS, hold +7.9 ps at FF (+17.4 at SS); partition setup +34.3 ps, hold +5.9 ps (own script) | clean build |
+| Scan shift mode, 10 ns | slack at least 0 | setup partition +2.75 ns, top +4.58 ns | p05; t10 |
 | Gather throughput | at most 1.0 cycles a vector | 1.0 | bench |
 | Scatter-add throughput | at most 2.0 cycles a vector | 2.0 | bench |
 | Updates to one bin | at most 1.0 cycles an update | 1.0, also at depths 4 and 12 | bench, `make depth` |
 | Gather latency from the queue head | at most 12 cycles | 8 (12 from the handshake) | bench |
-| Static IR drop at 1.0 times power-virus power | partition 0.4%, top 2.0% | partition 0.18% VDD, 0.17% VSS; top 1.01% VDD, 1.04% VSS | p04; t09 |
-| Same at 1.25 times, both levels added | at most 3% | 1.25 x (1.04 + 0.18) = 1.5% (VSS) | p04 and t09 |
-| IR hot spots (specification, Power grid and IR) | none | none at either level (own script) | clean build |
-| SLVT share of cells | at most 32% | 5.5% | clean build hierarchy totals |
-| Partition utilization | 56% | 56.2% | p04 |
+| Static IR drop at 1.0 times power-virus power | partition 0.4%, top 2.0% | partition 0.19% VDD, 0.17% VSS; top 1.03% VDD, 1.06% VSS | p05; t10 |
+| Same at 1.25 times, both levels added | at most 3% | 1.25 x (1.063 + 0.189) = 1.6% (VSS) | p05 and t10 |
+| IR hot spots (specification, Power grid and IR) | none | partition none; **top 3, not met** (own script) | clean build |
+| Global route overflow | none (a production flow routes in detail from a clean global route) | 0 gcell edges at both levels | p05; t10 |
+| SLVT share of cells | at most 32% | 3.7% | clean build hierarchy totals |
+| Partition utilization | 56% | 56.1% | p05 |
 | Channels between partitions | at most 10 um | 9.94 um | floorplan holder |
-| Port registers against the mean clock arrival | within 47 ps | partition 3.9 ps, top 31.7 ps at SS (own script) | clean build |
-| Standard cells | about 113,000 | 113,198 logic cells of every level (sign-off's all_levels_cells); 148,536 placed with the tree, buffers and taps (4 x 19,958 + 68,704) | t09; clean build |
+| Port registers against the mean clock arrival | within 47 ps | partition 20.4 ps, top 20.2 ps at SS (own script) | clean build |
+| Standard cells | about 113,000 | 113,030 logic cells of every level (sign-off's all_levels_cells); 146,322 placed with the tree, buffers and taps (4 x 20,111 + 65,878) | t10; clean build |
 | SRAM macros | 38 | 38 | clean build hierarchy totals |
-| Power at the power-virus workload (TT) | estimate only | partition 40.2 mW; whole unit 225.0 mW | p04; t09 |
-| Die | fixed at RTL freeze | 284.04 x 304.56 um (86,507 um2, the limits' goal); partition 137.052 x 83.97 um (11,508 um2) | t09; p04 |
+| Power at the power-virus workload (TT) | estimate only | partition 40.3 mW; whole unit 220.6 mW | p05; t10 |
+| Die | fixed at RTL freeze | 284.04 x 304.56 um (86,507 um2, the limits' goal); partition 137.052 x 83.97 um (11,508 um2) | t10; p05 |
 
 ## Closed and open
 
@@ -68,12 +68,18 @@ Closed:
   16 ps and those fed from input ports to 20 ps, where the sign-off reads hold tighter than the
   ECO's own timing; the top's hold at FF is +13.3 ps (t06 +11.9, t07 +9.0), so every IR hot-spot
   change ends at or above the slack it started from (`runs/t09-top-hold-margins.rst`).
-- The top's global route: 500 overflowed gcell edges (t06) down to 154 (t07) by a wider centre
-  gap and cell keep-outs in front of the centre SRAMs' pin windows, with the diagnosis and
-  trials in `runs/t07-top-global-route.rst`.
-- IR hot spots cleared at both levels (`runs/ir-hot-spots.rst`): the partition's M5 straps every
-  2.7 um (drop 0.28% to 0.18%) and the spacing of clock and port buffers at the top (1.22% to
-  1.04%).
+- Global route without overflow at both levels (t10, p05): the queue SRAMs stand as three slice
+  pairs, each facing a channel of its own, so that no SRAM wire crosses another SRAM; the row
+  stands 6.48 um above the band's middle, cell-free strips lie in front of the partitions' pin
+  rows, the band's M6 straps are 0.16 um wide, the placer spreads crowded cells harder at both
+  levels and the partition is placed at density 0.58. The top went from 500 edges (t06) to 154
+  (t07) and to 0, the partition from 19 to 0 (`runs/t07-top-global-route.rst`,
+  `runs/t08-global-route-trials.rst`, `runs/t10-global-route-without-overflow.rst`).
+- The top's ECO judges hold at the typical corner too, with the partition's typical view, and
+  puts taps into rows that lost theirs under the pin strips (t10).
+- IR hot spots cleared at both levels on the layouts of Release 1.1 (`runs/ir-hot-spots.rst`):
+  the partition's M5 straps every 2.7 um (drop 0.28% to 0.18%) and the spacing of clock and port
+  buffers at the top (1.22% to 1.04%). The partition has none on p05; the top has 3 on t10 (open).
 - Power-virus activity of each level (`make activity`), power by group, power-density pictures
   and IR maps with their scale and limit (`runs/activity-power-virus.rst`, `runs/*.png`).
 - Hand-off views (`make views`) with their read-back check, which fails on a bad LEF.
@@ -85,17 +91,18 @@ Closed:
 
 Open:
 
-- Global route overflow is not zero: the top ends with 154 gcell edges one track over (M6 92,
-  M4 29, M2 17) on the two centre SRAMs' pin edges, and the partition with 19 (M2 9, M4 8, M6 2)
-  in the rows of the slot ports. The detailed router clears both with no violation (t09, p04).
-  At the top, the SRAMs' read and write data pins stand on every M4 track of their pin windows,
-  so a quarter of each window's wires must leave on another layer, and M6, the only horizontal
-  layer over the SRAM row, is already full of the outer SRAMs' wires crossing the inner ones.
-  Thirteen top trials (pin channels, row height, strap width, cut rows, a layer plan, M8 for
-  signals, three other SRAM arrangements, the route's reserve) moved the overflow but cleared
-  none of it (95 to 12,476 edges; 28 with a smaller reserve alone, in a route without timing,
-  which does not act on the cause), and a lower partition density that clears the partition's
-  19 cost the top 51 ps of setup; none was adopted (`runs/t08-global-route-trials.rst`).
+- IR hot spots at the top (t10): the own check lists three spots beside the west pair's even
+  SRAM, VSS 1.063% and 1.026% below its corner (the request port's input registers and their
+  hold buffers, a clock buffer) and VDD 1.034% at its pin edge (repair buffers). With the SRAM
+  row 6.48 um higher, the rows below that SRAM at the west edge hold cells again. Every drop is
+  within the 2.0% limit; the specification asks for no hot spot, so this target is not met
+  (`runs/ir-hot-spots.rst`, change 5).
+- The top's setup fell from +65.4 ps (t09) to +20.0 ps (t10), below t06's +37.2 ps: the worst
+  path is the input `req_valid` into the request port's level counter, whose register's clock
+  arrives 44 ps before the mean arrival that the port budget counts from. A placement one
+  setting apart (trial f1, 3 overflowed edges) read +41.8 ps. The partition's setup fell from
+  +39.4 to +34.8 ps and its hold from +7.9 to +6.1 ps. Every timing target is met.
+- Layouts p05 and t10 have had no `--release` run; Release 1.1 stands on p04 and t09.
 - Two mutants survive, a bank queue entry's clock gate and the second result entry's clock gate
   on the wrong edge. Each loads its register half a cycle early with the same data, and the
   credit rule and the result-room rule keep that register from being read in that half cycle.
@@ -109,7 +116,8 @@ Known weaknesses:
 
 - The hold ECO patches to margins of 16 and 20 ps on its own reading of the routed top, which
   reads port paths about 5 ps and paths between registers about 2 ps above the sign-off, and
-  adds or resizes 5,486 cells (t07: 2,620); the margins rest on the paths measured in t07.
+  adds or resizes 3,712 cells on t10 (t09: 5,486); the margins rest on the paths measured in
+  t07.
 - The repair after the top's tree inserts hold buffers on request port inputs, from the 0 ps
   minimum input delay of the port budgets (t06, t07).
 - The partition's SRAM clocks run ahead of its registers by less than the planned 60 ps; no SRAM
@@ -121,6 +129,12 @@ Known weaknesses:
   pins, and the top's worst drop now stands there (t07); a partition drawing its current along
   the whole of each pin would see a lower drop.
 - The two top changes for the global route and for the IR map were built and measured together.
+- The global route's result moves by tens of edges with small placement changes (9 to 46 edges
+  from one starting point in t10's trials); the adopted settings end at 0, and one setting apart
+  (trial f1) ended at 3. The route stops rerouting once every overflowed edge still has free
+  tracks, whatever the number of rounds allowed.
+- The flow's `congestion.rpt` of the top keeps the listing of the router's fifth round (2 edges),
+  which its last round cleared; the log's final congestion report gives 0.
 - The RTL checks are armed by a simulation-only flag with a start value, so that runs from a random
   start state are judged only after the first reset.
 - The DRC deck runs on a sample of the die's windows, as the sign-off command draws them; the
