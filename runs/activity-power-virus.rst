@@ -138,9 +138,11 @@ dump. Power at TT by group, in mW (Liberty, the limits' SRAM power added, total)
      - 176.36
      - 226.39 (sign-off t07: 224.77)
 
-The power-density pictures (``runs/*.power_density.png``) were redrawn from these runs, and the
-IR maps from the pin voltages of runs p03 and t07. The sections below give the first runs, on the
-layouts of runs p02 and t06.
+The power-density pictures (``runs/*.power_density.png``) and the IR maps were drawn again on the
+layouts of runs p05 and t10 (``make power-density`` and ``make ir-maps`` in the clean checkout of
+commit ``342ba0b`` after its ``make signoff``): partition 40.4 mW, densest 24.6 W/mm2 in 1 um
+squares; top 222.0 mW, densest 11.6 W/mm2 in 2 um squares. The sections below give the first
+runs, on the layouts of runs p02 and t06.
 
 Bench
 -----
