@@ -274,3 +274,7 @@ Not run
   and the ECO, with the sign-off's slack check alone (f1: setup +41.8 ps, hold +12.6 ps; f2:
   setup +19.9 ps, hold +2.6 ps before the typical-corner ECO, +14.2 ps with it).
 - No trial changed the partition's pin order or the queue's slices, which the frozen RTL fixes.
+- Two trials against the IR hot spots, on the inputs of ``989388a``, kept cells out of the rows
+  below the west SRAM (6.48 or 4.32 um, from the die edge to the SRAM's east edge) and raised the
+  pin keep-outs to 36 um: their global routes ended with 16 and 5 overflowed edges, and they were
+  not taken further. No grid change near the SRAMs was tried.

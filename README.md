@@ -96,7 +96,8 @@ Open:
   hold buffers, a clock buffer) and VDD 1.034% at its pin edge (repair buffers). With the SRAM
   row 6.48 um higher, the rows below that SRAM at the west edge hold cells again. Every drop is
   within the 2.0% limit; the specification asks for no hot spot, so this target is not met
-  (`runs/ir-hot-spots.rst`, change 5).
+  (`runs/ir-hot-spots.rst`, change 5). Two placement trials that kept cells off those rows
+  brought the global route's overflow back (16 and 5 edges) and were not adopted.
 - The top's setup fell from +65.4 ps (t09) to +20.0 ps (t10), below t06's +37.2 ps: the worst
   path is the input `req_valid` into the request port's level counter, whose register's clock
   arrives 44 ps before the mean arrival that the port budget counts from. A placement one
