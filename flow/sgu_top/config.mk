@@ -118,3 +118,14 @@ export MAX_ROUTING_LAYER = M7
 # after the tree instead. Hold repair on global-route parasitics alone added 5,958 buffers for
 # misses that extraction after routing did not show (15 endpoints, worst -5 ps).
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# Supply straps at the SRAM edges, added after the global route and before the detailed route
+# (sram_edges.tcl): rows beside an SRAM get a strap of each net within EDGE_STRAP_REACH of their
+# end, half the M5 pitch, and straps that stop under an SRAM reach the M6 strap over its edge.
+# Any change to the grid before placement also moves the placement, since the placer's routing
+# estimate counts the grid's shapes, and gave global routes of 2 to 4 overflowed gcell edges
+# (runs t11); the global route of this placement ends at 0 without the straps, and the
+# detailed router routes around them.
+export PRE_DETAIL_ROUTE_TCL = $(LEVEL_FLOW)/sram_edges.tcl
+export EDGE_STRAP_REACH = 2.7
+export SRAM_EDGE_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
