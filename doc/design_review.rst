@@ -230,9 +230,12 @@ Each row was run on the design as it stands. Bench runs are the sign-off command
        M7 pairs over the partitions, full V6 arrays onto their pins and a mesh at twice the
        density (t05). No hot spot stood at either level on t09 and p04
        (``runs/ir-hot-spots.rst``). On t10 and p05: partition 0.19%, top VDD 1.03% and VSS
-       1.06%; at 1.25 times power with both levels added, 1.25 x (1.063 + 0.189) = 1.6%,
-       within 3%.
-     - Three IR hot spots at the top on t10, beside the west pair's even SRAM.
+       1.06%, with three hot spots beside the west pair's even SRAM. On t11 and p05, after
+       supply straps at the SRAM edges: top VDD 1.01% and VSS 1.04% (both at partition pins)
+       and no hot spot; at 1.25 times power with both levels added, 1.25 x (1.037 + 0.189) =
+       1.5%, within 3%.
+     - The window nearest to a hot spot, under the west SRAM, is close to both of the
+       definition's thresholds (t11).
    * - S1
      - ``ordering`` passes the second-review cases (gather and scatter-add form); the bank
        pipeline model covers them.

@@ -8,9 +8,9 @@ delivered as the hardened top ``sgu_top``, which contains four copies of the
 hardened partition ``sgu_partition``. The chip needs only the top's views.
 The partition's are delivered for reference and for flat analysis.
 
-The figures below come from the top's layout of run t10 (after its ECO) and
+The figures below come from the top's layout of run t11 (after its ECO) and
 the partition's layout of run p05, both rebuilt from a clean checkout of
-commit ``342ba0b``. Release 1.1 (layouts t09 and p04) had the same outline,
+commit ``80debef``. Release 1.1 (layouts t09 and p04) had the same outline,
 supply and clocks; its pin positions and figures differ.
 
 Outline and pins
@@ -92,14 +92,14 @@ power-virus power, shared between the levels:
    * - top (bumps to partition pins)
      - 2.0%
      - 2.5%
-     - 1.03% VDD, 1.06% VSS (run t10)
+     - 1.01% VDD, 1.04% VSS (run t11)
    * - partition (its pins to its cells)
      - 0.4%
      - 0.5%
      - 0.19% VDD, 0.17% VSS (run p05)
 
 Power at the power-virus workload, at TT, is 220.6 mW for the whole unit
-(run t10) and 40.3 mW for one partition (run p05). The sign-off's power adds
+(run t11) and 40.3 mW for one partition (run p05). The sign-off's power adds
 the specification's 1.0 mW for each 256x32 SRAM and 2.5 mW for each 64x256
 SRAM to the power that each SRAM's Liberty model already gives, so these
 figures and the drops above are estimates on the high side.
@@ -136,7 +136,7 @@ Port timing
 Port budgets count from the mean arrival of the port's clock at the block's
 own registers (the partitions' registers lie inside their macros and are not
 counted). The port registers lie within 47 ps of that mean, and the build of
-run t10 measured 20.2 ps at SS (Release 1.1: 31.7 ps). The delays below are
+run t11 measured 20.0 ps at SS (Release 1.1: 31.7 ps). The delays below are
 those outside the block.
 
 .. list-table::
@@ -252,7 +252,7 @@ analysis, as the sign-off does. Each written SDC is read back at each corner
 in a fresh session on ``LEVEL.v`` and ``LEVEL.spef``, and must give the same
 worst slack and the same ``check_setup`` report as the source constraints.
 The 29 unread ``apb_wdata`` bits remain as unconstrained endpoints in both.
-On the layouts of runs t10 and p05 (the clean build of ``342ba0b``) the read-back gave:
+On the layouts of runs t11 and p05 (the clean build of ``80debef``) the read-back gave:
 
 .. list-table::
    :header-rows: 1
@@ -263,10 +263,10 @@ On the layouts of runs t10 and p05 (the clean build of ``342ba0b``) the read-bac
      - Setup FF
      - Hold FF
    * - ``sgu_top``, ``func``
-     - 19.47 ps
-     - 17.90 ps
-     - 211.57 ps
-     - 15.79 ps
+     - 19.91 ps
+     - 17.63 ps
+     - 213.17 ps
+     - 15.76 ps
    * - ``sgu_partition``, ``func``
      - 33.23 ps
      - 20.76 ps

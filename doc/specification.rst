@@ -683,7 +683,10 @@ straps. The top uses the same grid in the band, with M7 straps every 10.8 um
 a net. Over each partition a grid of its own takes M7: pairs of 0.544 um
 straps (VDD and VSS, 0.072 um apart) every 2.7 um, one pair straddling the
 partition's vertical centre line, joined to its M6 pins by 7 x 3-cut V6
-arrays. The M8 and M9 meshes carry 1.4 um straps, both nets alternating every
+arrays. At the queue SRAMs' edges the band's M5 straps reach the M6 strap over
+each SRAM's edge, and the rows beside an SRAM have a strap of each net within
+2.7 um, half the M5 pitch, of their end; these straps are added before the
+detailed route (run t11). The M8 and M9 meshes carry 1.4 um straps, both nets alternating every
 2.5 um, so that four straps of each net lie under every pad. Run t05 records
 how each of these was chosen. Bumps on
 a 50 um pitch cover the whole die, VDD and VSS in a checkerboard, so each

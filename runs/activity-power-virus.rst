@@ -139,8 +139,8 @@ dump. Power at TT by group, in mW (Liberty, the limits' SRAM power added, total)
      - 226.39 (sign-off t07: 224.77)
 
 The power-density pictures (``runs/*.power_density.png``) and the IR maps were drawn again on the
-layouts of runs p05 and t10 (``make power-density`` and ``make ir-maps`` in the clean checkout of
-commit ``342ba0b`` after its ``make signoff``): partition 40.4 mW, densest 24.6 W/mm2 in 1 um
+layouts of runs p05 and t11 (``make power-density`` and ``make ir-maps`` in the clean checkout of
+commit ``80debef`` after its ``make signoff``): partition 40.4 mW, densest 24.6 W/mm2 in 1 um
 squares; top 222.0 mW, densest 11.6 W/mm2 in 2 um squares. The sections below give the first
 runs, on the layouts of runs p02 and t06.
 

@@ -75,6 +75,17 @@ Changes
        1.034% / 1.063%; 0 spots -> 3 (open)
      - partition +39.4 / +7.9 -> +34.8 / +6.1; top +65.4 / +13.3 -> +20.0 / +14.2
      - top 154 -> 0 edges, partition 19 -> 0
+   * - 6. Supply straps at the SRAM edges (``80debef``, run t11,
+       ``runs/t11-sram-edge-straps.rst``)
+     - Core M5 straps that stopped 1.4 um short of an SRAM's bottom edge reach the M6 strap
+       over it (42, and 20 straps of their own where the other net's SRAM strap stands in
+       line); rows beside an SRAM whose first strap of a net stood farther than 2.7 um from
+       their end get one there (5). Added after the global route, before the detailed route.
+     - VSS below the west SRAM 1.063% and 1.026% -> 0.979% and 0.705% (worst cell pins there);
+       VDD at its pin edge 1.034% -> at most 0.705% (the worst VDD cell pin of the top)
+     - top 1.034% / 1.063% -> 1.013% / 1.037% (both at partition pins); 3 spots -> 0
+     - top +20.0 / +14.2 -> +21.6 / +13.6
+     - top 0 -> 0 edges (the same global route); 0 detailed-route violations; ECO 3,703 cells
 
 Changes 2 and 3 were built and measured together, so their parts of the top's figures are not
 separated. Together they ended 2.9 ps of hold below their start (setup gained 28.1 ps), which the
@@ -84,18 +95,23 @@ starting slack (setup +37.2 -> +65.4 ps, hold +11.9 -> +13.3 ps). The top's wors
 stand at the middles of the partitions' M6 supply pins, where the sign-off analysis draws each
 partition's current, and not at a cluster of cells.
 
-No strap was added in the band, because the band's M5 via stacks already make columns of
-overflowed gcells there (run t07).
+Changes 1 to 5 added no strap in the band, because the band's M5 via stacks already made
+columns of overflowed gcells there (run t07). Change 6 adds its straps after the global route,
+which they therefore leave as it was; the detailed router routes around them.
 
 At 1.25 times the power-virus power, both levels added: 1.25 x (1.036 + 0.182) = 1.52%,
 against the specification's 3% (after change 5: 1.25 x (1.063 + 0.189) = 1.57%).
 
 Change 5 loses setup at both levels and partition hold, and brings three spots back at the top;
-the record of run t10 gives the cause of each. The spots are open.
+the record of run t10 gives the cause of each. Change 6 clears them: each stood where rails
+ended far from a strap of their own net at the west SRAM's edges (run t11). It loses 0.6 ps of
+the top's hold at FF (+14.2 -> +13.6 ps) and gains 1.6 ps of setup; the hold stays above the
++11.9 ps that the changes started from. After change 6: 1.25 x (1.037 + 0.189) = 1.53%.
 
 Not run
 -------
 
-- The check passed on both levels after change 4 and fails at the top after change 5; it was
+- The check passed on both levels after change 4, failed at the top after change 5 and passes
+  on both after change 6; it was
   seen to fail on a copy of the top's VDD file with a raised cluster (``make ir-hot-spots-fault``, in ``make signoff``).
 - Changes 2 and 3 were not measured alone.

@@ -234,3 +234,23 @@ first column gives the lines it comes from. Area is the die.
      - 0 at global route, 0 after detailed route
      - 0
      - 86,507 (284.04 x 304.56)
+   * - t11 trials e1 to e6: supply straps at the SRAM edges (``runs/t11-sram-edge-straps.rst``)
+     - top
+     - GDS and ECO (the sign-off's IR check alone on e6)
+     - ECO's own: +19.9 (e6) to +41.7 (e2)
+     - not read
+     - ECO's own: +15.3 to +15.8
+     - 0 (e1, e6) to 4 (e4)
+     - e1 1,943 router violations, e2 and e6 0
+     - as t10
+   * - t11 supply straps at the SRAM edges before the detailed route, SIGNOFF PASS (partition p05
+       rebuilt), no IR hot spot
+     - top
+     - GDS and ECO, whole sign-off with ``--record`` (clean checkout of ``80debef``); every own
+       check passes
+     - +21.6
+     - 0
+     - +13.6
+     - 0 at global route (t10's route), 0 after detailed route
+     - 0
+     - 86,507 (284.04 x 304.56)

@@ -6,14 +6,13 @@ built in ASAP7 for 1.06 GHz (943 ps) at the slow corner, as four hardened partit
 (`sgu_partition`, eight banks each) at the corners of a top (`sgu_top`) whose spine holds the
 request queue, address generation, slot arbitration, return assembly and the APB registers.
 
-![Top layout, routed (run t10): four partitions at the corners, the queue SRAMs as three slice pairs across the spine, and its logic](runs/sgu_top.png)
+![Top layout, routed (run t11): four partitions at the corners, the queue SRAMs as three slice pairs across the spine, and its logic](runs/sgu_top.png)
 
-**Status: both levels signed off on layouts whose global routes end without overflow (runs p05
-and t10); the top's own IR hot-spot check fails (3 spots), and no release has been made of these
-layouts.** `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit `342ba0b` rebuilt
-both layouts and gave SIGNOFF PASS at both levels; the own IR hot-spot check failed at the top
-and every other own check passed (`runs/t10-global-route-without-overflow.rst`). Later commits
-change records, documents and one comment in `flow/sgu_partition/config.mk`. The last release is
+**Status: both levels signed off on layouts whose global routes end without overflow and with no
+IR hot spot (runs p05 and t11); no release has been made of these layouts yet.** `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of commit `80debef` rebuilt both layouts and gave
+SIGNOFF PASS at both levels, and every own check passed (`runs/t11-sram-edge-straps.rst`).
+Later commits change records and documents only. The last release is
 Release 1.1, commit `2edde89` (`runs/release-1.1.rst`, layouts of runs p04 and t09, every own
 check passed there). The RTL is the frozen RTL of commit `fb9559c` (`runs/rtl-freeze.rst`); since
 the freeze only the testbench and the layout scripts changed. The open items are listed below;
@@ -21,32 +20,32 @@ the freeze only the testbench and the layout scripts changed. The open items are
 
 ## Targets and results
 
-The sign-off figures come from runs p05 and t10, the whole sign-off of each level with `--record`
-on a clean checkout of commit `342ba0b` (layouts rebuilt by `make signoff` there), and the own
+The sign-off figures come from runs p05 and t11, the whole sign-off of each level with `--record`
+on a clean checkout of commit `80debef` (layouts rebuilt by `make signoff` there), and the own
 checks' ("clean build" below) from the same `make signoff` run. Each run's record is in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock 943 ps, setup at SS | slack at least 0 | partition +34.8 ps; top +20.0 ps | p05; t10 |
-| Hold at FF, TT and SS | slack at least 0 | partition +6.1 ps; top +14.2 ps at FF | p05; t10 |
-| Flat timing across the hierarchy, both modes | slack at least 0 | top setup +27.0 ps at SS, hold +7.9 ps at FF (+17.4 at SS); partition setup +34.3 ps, hold +5.9 ps (own script) | clean build |
-| Scan shift mode, 10 ns | slack at least 0 | setup partition +2.75 ns, top +4.58 ns | p05; t10 |
+| Core clock 943 ps, setup at SS | slack at least 0 | partition +34.8 ps; top +21.6 ps | p05; t11 |
+| Hold at FF, TT and SS | slack at least 0 | partition +6.1 ps; top +13.6 ps at FF | p05; t11 |
+| Flat timing across the hierarchy, both modes | slack at least 0 | top setup +27.0 ps at SS, hold +7.9 ps at FF (+17.2 at SS); partition setup +34.3 ps, hold +5.9 ps (own script) | clean build |
+| Scan shift mode, 10 ns | slack at least 0 | setup partition +2.75 ns, top +4.58 ns | p05; t11 |
 | Gather throughput | at most 1.0 cycles a vector | 1.0 | bench |
 | Scatter-add throughput | at most 2.0 cycles a vector | 2.0 | bench |
 | Updates to one bin | at most 1.0 cycles an update | 1.0, also at depths 4 and 12 | bench, `make depth` |
 | Gather latency from the queue head | at most 12 cycles | 8 (12 from the handshake) | bench |
-| Static IR drop at 1.0 times power-virus power | partition 0.4%, top 2.0% | partition 0.19% VDD, 0.17% VSS; top 1.03% VDD, 1.06% VSS | p05; t10 |
-| Same at 1.25 times, both levels added | at most 3% | 1.25 x (1.063 + 0.189) = 1.6% (VSS) | p05 and t10 |
-| IR hot spots (specification, Power grid and IR) | none | partition none; **top 3, not met** (own script) | clean build |
-| Global route overflow | none (a production flow routes in detail from a clean global route) | 0 gcell edges at both levels | p05; t10 |
+| Static IR drop at 1.0 times power-virus power | partition 0.4%, top 2.0% | partition 0.19% VDD, 0.17% VSS; top 1.01% VDD, 1.04% VSS (both at partition pins) | p05; t11 |
+| Same at 1.25 times, both levels added | at most 3% | 1.25 x (1.037 + 0.189) = 1.5% (VSS) | p05 and t11 |
+| IR hot spots (specification, Power grid and IR) | none | none at either level (own script); nearest, top: 0.979% against the 1.0% floor, 4.4% of the limit over its ring against 5% | clean build |
+| Global route overflow | none (a production flow routes in detail from a clean global route) | 0 gcell edges at both levels | p05; t11 |
 | SLVT share of cells | at most 32% | 3.7% | clean build hierarchy totals |
 | Partition utilization | 56% | 56.1% | p05 |
 | Channels between partitions | at most 10 um | 9.94 um | floorplan holder |
-| Port registers against the mean clock arrival | within 47 ps | partition 20.4 ps, top 20.2 ps at SS (own script) | clean build |
-| Standard cells | about 113,000 | 113,030 logic cells of every level (sign-off's all_levels_cells); 146,322 placed with the tree, buffers and taps (4 x 20,111 + 65,878) | t10; clean build |
+| Port registers against the mean clock arrival | within 47 ps | partition 20.4 ps, top 20.0 ps at SS (own script) | clean build |
+| Standard cells | about 113,000 | 113,030 logic cells of every level (sign-off's all_levels_cells); 146,313 placed with the tree, buffers and taps (4 x 20,111 + 65,869) | t11; clean build |
 | SRAM macros | 38 | 38 | clean build hierarchy totals |
-| Power at the power-virus workload (TT) | estimate only | partition 40.3 mW; whole unit 220.6 mW | p05; t10 |
-| Die | fixed at RTL freeze | 284.04 x 304.56 um (86,507 um2, the limits' goal); partition 137.052 x 83.97 um (11,508 um2) | t10; p05 |
+| Power at the power-virus workload (TT) | estimate only | partition 40.3 mW; whole unit 220.6 mW | p05; t11 |
+| Die | fixed at RTL freeze | 284.04 x 304.56 um (86,507 um2, the limits' goal); partition 137.052 x 83.97 um (11,508 um2) | t11; p05 |
 
 ## Closed and open
 
@@ -63,7 +62,9 @@ Closed:
 - RTL freeze at commit `fb9559c`, with the outlines, which the limits now hold as goals on
   `die_area_um2` (the `lock` and `goals` checks pass at both levels).
 - Both levels signed off on the rebuilt layouts (p03, t07) and at the release bars (release 1.0),
-  and again after the hold ECO change (p04, t09) and at the release bars (release 1.1).
+  again after the hold ECO change (p04, t09) and at the release bars (release 1.1), after the
+  global route changes (p05, t10) and after the SRAM edge straps (p05, t11), each from a clean
+  checkout with `make signoff`.
 - The top's hold after the t07 changes: the hold ECO patches endpoints between registers to
   16 ps and those fed from input ports to 20 ps, where the sign-off reads hold tighter than the
   ECO's own timing; the top's hold at FF is +13.3 ps (t06 +11.9, t07 +9.0), so every IR hot-spot
@@ -79,7 +80,12 @@ Closed:
   puts taps into rows that lost theirs under the pin strips (t10).
 - IR hot spots cleared at both levels on the layouts of Release 1.1 (`runs/ir-hot-spots.rst`):
   the partition's M5 straps every 2.7 um (drop 0.28% to 0.18%) and the spacing of clock and port
-  buffers at the top (1.22% to 1.04%). The partition has none on p05; the top has 3 on t10 (open).
+  buffers at the top (1.22% to 1.04%). The three spots that t10 brought back beside the west
+  SRAM are cleared in t11: each stood where rails ended far from a strap of their own net (M5
+  straps stopping 1.4 um short of the SRAM's bottom edge; a VDD strap in the halo with no rail to
+  join, so the channel's VDD rails ran 5.3 um to their first strap). Straps added at every SRAM
+  edge before the detailed route close those ends; the global route is t10's, unchanged
+  (`runs/t11-sram-edge-straps.rst`, change 6).
 - Power-virus activity of each level (`make activity`), power by group, power-density pictures
   and IR maps with their scale and limit (`runs/activity-power-virus.rst`, `runs/*.png`).
 - Hand-off views (`make views`) with their read-back check, which fails on a bad LEF.
@@ -91,19 +97,13 @@ Closed:
 
 Open:
 
-- IR hot spots at the top (t10): the own check lists three spots beside the west pair's even
-  SRAM, VSS 1.063% and 1.026% below its corner (the request port's input registers and their
-  hold buffers, a clock buffer) and VDD 1.034% at its pin edge (repair buffers). With the SRAM
-  row 6.48 um higher, the rows below that SRAM at the west edge hold cells again. Every drop is
-  within the 2.0% limit; the specification asks for no hot spot, so this target is not met
-  (`runs/ir-hot-spots.rst`, change 5). Two placement trials that kept cells off those rows
-  brought the global route's overflow back (16 and 5 edges) and were not adopted.
-- The top's setup fell from +65.4 ps (t09) to +20.0 ps (t10), below t06's +37.2 ps: the worst
+- The top's setup fell from +65.4 ps (t09) to +20.0 ps (t10) and is +21.6 ps on t11 (the same
+  placement), below t06's +37.2 ps: the worst
   path is the input `req_valid` into the request port's level counter, whose register's clock
   arrives 44 ps before the mean arrival that the port budget counts from. A placement one
   setting apart (trial f1, 3 overflowed edges) read +41.8 ps. The partition's setup fell from
   +39.4 to +34.8 ps and its hold from +7.9 to +6.1 ps. Every timing target is met.
-- Layouts p05 and t10 have had no `--release` run; Release 1.1 stands on p04 and t09.
+- Layouts p05 and t11 have had no `--release` run yet; Release 1.1 stands on p04 and t09.
 - Two mutants survive, a bank queue entry's clock gate and the second result entry's clock gate
   on the wrong edge. Each loads its register half a cycle early with the same data, and the
   credit rule and the result-room rule keep that register from being read in that half cycle.
@@ -117,8 +117,8 @@ Known weaknesses:
 
 - The hold ECO patches to margins of 16 and 20 ps on its own reading of the routed top, which
   reads port paths about 5 ps and paths between registers about 2 ps above the sign-off, and
-  adds or resizes 3,712 cells on t10 (t09: 5,486); the margins rest on the paths measured in
-  t07.
+  adds or resizes 3,703 cells on t11 (t10: 3,712; t09: 5,486); the margins rest on the paths
+  measured in t07.
 - The repair after the top's tree inserts hold buffers on request port inputs, from the 0 ps
   minimum input delay of the port budgets (t06, t07).
 - The partition's SRAM clocks run ahead of its registers by less than the planned 60 ps; no SRAM
@@ -130,6 +130,16 @@ Known weaknesses:
   pins, and the top's worst drop now stands there (t07); a partition drawing its current along
   the whole of each pin would see a lower drop.
 - The two top changes for the global route and for the IR map were built and measured together.
+- The nearest window to an IR hot spot at the top, under the west SRAM's corner, reads a worst
+  pin of 0.979% against the 1.0% floor and stands 4.4% of the limit over its ring against 5%
+  (t11); a denser cluster there could make it a spot again. About 0.4% of the top's worst VSS
+  drop lies in the spread through the M8 and M9 mesh from bumps 46 um or more away (a trial
+  estimate, `runs/t11-sram-edge-straps.rst`); the mesh's straps were not widened.
+- The SRAM edge straps are added after the global route, so the global route does not count
+  their tracks; the detailed router routes around them (0 violations). Added before placement
+  they moved the placement and the global route ended with 2 to 4 overflowed edges.
+- The sign-off's IR check run alone (`--only ir`) in a folder without the partition's own
+  sign-off run gave the partitions 0 W; whole runs count each at its own run's power.
 - The global route's result moves by tens of edges with small placement changes (9 to 46 edges
   from one starting point in t10's trials); the adopted settings end at 0, and one setting apart
   (trial f1) ended at 3. The route stops rerouting once every overflowed edge still has free
