@@ -10,8 +10,9 @@ The partition's are delivered for reference and for flat analysis.
 
 The figures below come from the top's layout of run t11 (after its ECO) and
 the partition's layout of run p05, both rebuilt from a clean checkout of
-commit ``80debef``. Release 1.1 (layouts t09 and p04) had the same outline,
-supply and clocks; its pin positions and figures differ.
+commit ``80debef``; these are the layouts of Release 1.2. Release 1.1 (layouts
+t09 and p04) had the same outline, supply and clocks; its pin positions and
+figures differ.
 
 Outline and pins
 ================

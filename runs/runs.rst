@@ -254,3 +254,12 @@ first column gives the lines it comes from. Area is the die.
      - 0 at global route (t10's route), 0 after detailed route
      - 0
      - 86,507 (284.04 x 304.56)
+   * - release 1.2 (clean checkout, ``make signoff``, ``--release`` at both levels)
+     - both
+     - GDS, SIGNOFF PASS at the release bars, every own check
+     - +34.8; +21.6
+     - 0
+     - +6.1; +13.6
+     - as p05 and t11
+     - 0
+     - as p05 and t11

@@ -30,7 +30,7 @@ The same holds at every SRAM of the row (six bottom edges; the side straps fall 
 each SRAM), but only at the west SRAM do the dense port registers meet the far end of the
 supply: the spots stand 46 um or more from the nearest VSS bump.
 
-We judged the changes first with a trial drop estimate in the layout tool: the routed database,
+The changes were judged first with a trial drop estimate in the layout tool: the routed database,
 the sign-off run's power of each instance (SRAMs with their 2.5 mW added), the bump points of
 the floorplan and the sign-off's layer resistances, 2 s a rail. Its first runs took the
 partitions at 0 W, as the sign-off's instance list gives them; on t10 they listed the same three

@@ -8,15 +8,15 @@ request queue, address generation, slot arbitration, return assembly and the APB
 
 ![Top layout, routed (run t11): four partitions at the corners, the queue SRAMs as three slice pairs across the spine, and its logic](runs/sgu_top.png)
 
-**Status: both levels signed off on layouts whose global routes end without overflow and with no
-IR hot spot (runs p05 and t11); no release has been made of these layouts yet.** `make signoff
+**Status: Release 1.2. Both levels are signed off at the release bars on layouts whose global
+routes end without overflow and with no IR hot spot (runs p05 and t11).** `make signoff
 SIGNOFF_FLAGS=--record` on a clean checkout of commit `80debef` rebuilt both layouts and gave
-SIGNOFF PASS at both levels, and every own check passed (`runs/t11-sram-edge-straps.rst`).
-Later commits change records and documents only. The last release is
-Release 1.1, commit `2edde89` (`runs/release-1.1.rst`, layouts of runs p04 and t09, every own
-check passed there). The RTL is the frozen RTL of commit `fb9559c` (`runs/rtl-freeze.rst`); since
-the freeze only the testbench and the layout scripts changed. The open items are listed below;
-`signoff/pending` is empty.
+SIGNOFF PASS at both levels, and every own check passed (`runs/t11-sram-edge-straps.rst`). The
+release bars (`--release`) then passed at both levels on commit `27806d0`, which adds the
+sign-off record; `runs/release-1.2.rst` gives the commands and verdicts. Later commits change
+records and documents only. The RTL is the frozen RTL of commit `fb9559c`
+(`runs/rtl-freeze.rst`); since the freeze only the testbench and the layout scripts changed. The
+open items are listed below; `signoff/pending` is empty.
 
 ## Targets and results
 
@@ -64,7 +64,7 @@ Closed:
 - Both levels signed off on the rebuilt layouts (p03, t07) and at the release bars (release 1.0),
   again after the hold ECO change (p04, t09) and at the release bars (release 1.1), after the
   global route changes (p05, t10) and after the SRAM edge straps (p05, t11), each from a clean
-  checkout with `make signoff`.
+  checkout with `make signoff`, and at the release bars (release 1.2, on p05 and t11).
 - The top's hold after the t07 changes: the hold ECO patches endpoints between registers to
   16 ps and those fed from input ports to 20 ps, where the sign-off reads hold tighter than the
   ECO's own timing; the top's hold at FF is +13.3 ps (t06 +11.9, t07 +9.0), so every IR hot-spot
@@ -103,7 +103,6 @@ Open:
   arrives 44 ps before the mean arrival that the port budget counts from. A placement one
   setting apart (trial f1, 3 overflowed edges) read +41.8 ps. The partition's setup fell from
   +39.4 to +34.8 ps and its hold from +7.9 to +6.1 ps. Every timing target is met.
-- Layouts p05 and t11 have had no `--release` run yet; Release 1.1 stands on p04 and t09.
 - Two mutants survive, a bank queue entry's clock gate and the second result entry's clock gate
   on the wrong edge. Each loads its register half a cycle early with the same data, and the
   credit rule and the result-room rule keep that register from being read in that half cycle.
@@ -149,7 +148,8 @@ Known weaknesses:
 - The RTL checks are armed by a simulation-only flag with a start value, so that runs from a random
   start state are judged only after the first reset.
 - The DRC deck runs on a sample of the die's windows, as the sign-off command draws them; the
-  releases ran it again with other seeds (`runs/release-1.0.rst`, `runs/release-1.1.rst`).
+  releases ran it again with other seeds (`runs/release-1.0.rst`, `runs/release-1.1.rst`,
+  `runs/release-1.2.rst`).
 - The SRAM cells of both GDS files are empty, since the kit has no layout for them; the chip's
   GDS merge must supply them.
 
