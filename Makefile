@@ -16,6 +16,7 @@ include murphi/model.mk
 include tools/checks.mk
 include flow/views.mk
 include flow/activity.mk
+include eco/eco.mk
 
 LEVELS := sgu_partition sgu_top
 
