@@ -64,8 +64,9 @@ depth:
 	  echo "depth runs passed at depth 2"; exit 1; fi
 
 # SIGN-OFF
-# Every level from the checkout to GDS, the sign-off command at each level and the project's
-# own checks. Every step runs even when an earlier one fails, and the summary lists the failures.
+# Every level from the checkout to GDS, ECO 1 included, the sign-off command at each level and on
+# the ECO, and the project's own checks. Every step runs even when an earlier one fails, and
+# the summary lists the failures.
 SIGNOFF_STEPS = \
   "partition layout|$(MAKE) finish-sgu_partition abstract-sgu_partition" \
   "partition sign-off|$(SIGNOFF) run signoff/sgu_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
@@ -82,7 +83,11 @@ SIGNOFF_STEPS = \
   "cells check on a bad input|! $(PYTHON) scripts/hierarchy_totals.py --partition build/sgu_partition/6_final.def --top build/sgu_partition/6_final.def --report build/hierarchy_totals_fault.txt" \
   "partition floorplan|$(PYTHON) scripts/check_floorplan.py --level sgu_partition --def build/sgu_partition/6_final.def --config flow/sgu_partition/config.mk" \
   "top floorplan|$(PYTHON) scripts/check_floorplan.py --level sgu_top --def build/sgu_top/results/asap7/sgu_top/eco/6_final.def --config flow/sgu_top/config.mk --lef build/sgu_partition/results/asap7/sgu_partition/base/sgu_partition.lef" \
-  "depth runs|$(MAKE) depth"
+  "depth runs|$(MAKE) depth" \
+  "ECO 1 layout|$(MAKE) eco1-sgu_top SGU_PARTITION_VIEWS=layout" \
+  "ECO 1 sign-off|$(SIGNOFF) run signoff/sgu_top_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
+  "ECO 1 own checks|$(MAKE) eco1-checks SGU_PARTITION_VIEWS=layout" \
+  "ECO 1 hand-off views|$(MAKE) eco1-views SGU_PARTITION_VIEWS=layout"
 
 .PHONY: signoff
 signoff:

@@ -167,6 +167,15 @@ specification) or the layout run that covers the case.
        is not written. The issue stage takes from the two sets in turn.
      - ``throughput``: arrivals every other cycle over a standing backlog,
        drain rate checked.
+   * - E1
+     - Software that samples the event counters at long intervals cannot tell a wrapped count
+       from a small one: a counter that passed 2^32 events reads as a few events.
+     - medium
+     - ECO 1 (Release 1.3): the seven counters saturate at 0xFFFF_FFFF and hold there until a
+       clear or ``rst_n``. WRAPPED_LANES saturates on the sum of its up to 16 lanes. It is made
+       as an ECO on the released top (``eco/saturating_counters``).
+     - The counter saturation bench on the patched RTL and on the ECO's final netlist, and the
+       equivalence of that netlist with the synthesis of the patched RTL (``sgu_top_eco1``).
 
 Results
 =======

@@ -445,7 +445,12 @@ at 255.
 Counters
 --------
 
-The counters are 32 bits wide and wrap modulo 2^32. They count only in
+The counters are 32 bits wide. From Release 1.3 (ECO 1) they saturate: an
+addition whose sum passes 0xFFFF_FFFF leaves the counter at 0xFFFF_FFFF, and
+the counter holds there until CTRL bit 2 or ``rst_n`` clears it. WRAPPED_LANES
+can add up to 16 in one cycle, and a sum past the top also gives 0xFFFF_FFFF.
+A read therefore returns 0xFFFF_FFFF for any count of at least 2^32 - 1.
+Releases 1.2 and earlier wrap modulo 2^32. The counters count only in
 ``clk`` cycles in which CTRL bit 0 is 1. Writing CTRL with bit 2 set clears
 them all, and ``rst_n`` clears them. Every vector that leaves the head counts
 once in the counter of its opcode, including a vector with no enabled lane.

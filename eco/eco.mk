@@ -32,8 +32,9 @@ eco1-sources: $(ECO1_WORK)/designs/sgu_top.json
 # SYNTHESIS OF THE PATCHED RTL
 # The reference for the equivalence of the ECO's final netlist, with the settings of the top's
 # own synthesis.
-$(ECO1_WORK)/synth/sgu_top.v: $(ECO1_WORK)/designs/sgu_top.json $(sgu_top_PARTITION_LEF) \
-    $(sgu_top_PARTITION_SLOW_LIB) $(TOOLS_DIR)/synth.tcl
+ECO1_RTL_STAMP := $(call stamp,eco1-rtl,$(wildcard $(PROJECT_ROOT)/rtl/*.sv) $(ECO1_DIR)/sgu_csr.patch)
+$(ECO1_WORK)/synth/sgu_top.v: $(ECO1_RTL_STAMP) $(sgu_top_PARTITION_LEF) $(sgu_top_PARTITION_SLOW_LIB) \
+    $(TOOLS_DIR)/synth.tcl | $(ECO1_WORK)/designs/sgu_top.json
 	rm -rf $(ECO1_WORK)/synth && mkdir -p $(ECO1_WORK)/synth/stages $(ECO1_WORK)/synth/reports
 	env SYNTH_TOP=sgu_top SYNTH_FILES="$(ECO1_WORK)/rtl/sgu_pkg.sv $(ECO1_WORK)/rtl/sgu_top.sv" \
 	  SYNTH_LIBRARY_DIRS="$(ECO1_WORK)/rtl" \
@@ -82,7 +83,7 @@ ECO1_VIEWS_DIR = $(BUILD_ROOT)/views-eco1
 ECO1_SIGNOFF_RUN = $(SIGNOFF_RUNS)/sgu_top_eco1
 
 .PHONY: eco1-checks eco1-views eco1-ir-hot-spots eco1-totals eco1-floorplan
-eco1-checks: eco1-ir-hot-spots eco1-totals eco1-floorplan
+eco1-checks: eco1-ir-hot-spots eco1-totals eco1-floorplan eco1-saturation eco1-layout-fault
 	$(MAKE) scan-shift-sgu_top four-state-sgu_top flat-timing-sgu_top port-skew-sgu_top \
 	  sgu_top_CHECK_RESULTS=$(sgu_top_ECO1) CHECKS_DIR=$(ECO1_CHECKS_DIR) SGU_PARTITION_VIEWS=layout
 
@@ -103,3 +104,39 @@ eco1-floorplan:
 eco1-views:
 	$(MAKE) views sgu_top_FINAL=$(sgu_top_ECO1) sgu_top_FINAL_DEF=$(sgu_top_ECO1)/6_final.def \
 	  VIEWS_DIR=$(ECO1_VIEWS_DIR) SGU_PARTITION_VIEWS=layout
+
+# COUNTER SATURATION
+# The saturation bench of the patched copy on the patched RTL and on the ECO's final netlist with
+# the partition's. It must fail on the frozen RTL, which wraps.
+ECO1_SATURATION_DIR = $(ECO1_CHECKS_DIR)/saturation
+.PHONY: eco1-saturation
+eco1-saturation: $(ECO1_WORK)/designs/sgu_top.json
+	SIM_CMD="$(SIM_BOUNDED_CMD)" $(PYTHON) $(PROJECT_ROOT)/scripts/counter_saturation.py --rtl-dir $(ECO1_WORK) \
+	  --out $(ECO1_SATURATION_DIR)/rtl
+	SIM_CMD="$(SIM_BOUNDED_CMD)" $(PYTHON) $(PROJECT_ROOT)/scripts/counter_saturation.py --rtl-dir $(ECO1_WORK) \
+	  --netlist $(sgu_top_ECO1)/6_final.v $(sgu_partition_RESULTS)/6_final.v --out $(ECO1_SATURATION_DIR)/netlist
+	rm -rf $(ECO1_SATURATION_DIR)/frozen && mkdir -p $(ECO1_SATURATION_DIR)/frozen/sources
+	ln -s $(PROJECT_ROOT)/rtl $(ECO1_SATURATION_DIR)/frozen/sources/rtl
+	ln -s $(ECO1_WORK)/tb $(ECO1_SATURATION_DIR)/frozen/sources/tb
+	ln -s $(ECO1_WORK)/tests $(ECO1_SATURATION_DIR)/frozen/sources/tests
+	if SIM_CMD="$(SIM_BOUNDED_CMD)" $(PYTHON) $(PROJECT_ROOT)/scripts/counter_saturation.py \
+	  --rtl-dir $(ECO1_SATURATION_DIR)/frozen/sources --out $(ECO1_SATURATION_DIR)/frozen/run \
+	  > $(ECO1_SATURATION_DIR)/frozen/check.log 2>&1; then \
+	  echo "saturation bench passed the frozen RTL, which wraps"; exit 1; fi
+	grep -m 1 "BENCH FAIL" $(ECO1_SATURATION_DIR)/frozen/check.log
+
+# The layout script must stop on a database without the counters: the partition's.
+ECO1_LAYOUT_FAULT_DIR = $(ECO1_CHECKS_DIR)/layout_fault
+.PHONY: eco1-layout-fault
+eco1-layout-fault: THREADS = $(sgu_top_THREADS)
+eco1-layout-fault:
+	rm -rf $(ECO1_LAYOUT_FAULT_DIR) && mkdir -p $(ECO1_LAYOUT_FAULT_DIR)
+	if env ODB_FILE=$(sgu_partition_RESULTS)/6_final.odb ECO_DIR=$(ECO1_LAYOUT_FAULT_DIR) \
+	  SDC_FILES="$(sgu_partition_SDC)" SLOW_LIB_FILES="$(call asap7_libs,SS) $(sgu_partition_SRAM_LIBS)" \
+	  FAST_LIB_FILES="$(call asap7_libs,FF) $(sgu_partition_SRAM_LIBS)" \
+	  TYPICAL_LIB_FILES="$(call asap7_libs,TT) $(sgu_partition_SRAM_LIBS)" \
+	  DONT_USE_CELLS='$(ASAP7_DONT_USE)' PLATFORM_DIR=$(ASAP7_DIR) PROJECT_FLOW=$(FLOW_DIR) \
+	  RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
+	  $(PNR_CMD) $(ECO1_DIR)/layout.tcl > $(ECO1_LAYOUT_FAULT_DIR)/layout.log 2>&1; then \
+	  echo "the ECO's layout script ran on a database without the counters"; exit 1; fi
+	grep "found 0 counters, not 7" $(ECO1_LAYOUT_FAULT_DIR)/layout.log
