@@ -10,11 +10,12 @@ def = "build/sgu_top/results/asap7/sgu_top/eco1/6_final.def"
 gds = "build/sgu_top/results/asap7/sgu_top/eco1/6_final.gds"
 
 # FROZEN
-# The start is the released top, the hold ECO's final database. The counters' logic changes, so
+# The start is the released top, the hold ECO's final layout (its DEF: the command's own reader
+# does not take the layout tool's database). The counters' logic changes, so
 # the netlist is not kept; every start cell keeps its place, and pins, outline and clock tree
 # stay as released.
 [frozen]
-start = "build/sgu_top/results/asap7/sgu_top/eco/6_final.odb"
+start = "build/sgu_top/results/asap7/sgu_top/eco/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "ECO 1 adds the counters' saturation as new cells in free sites of the released top"
 
