@@ -8,6 +8,13 @@ delivered as the hardened top ``sgu_top``, which contains four copies of the
 hardened partition ``sgu_partition``. The chip needs only the top's views.
 The partition's are delivered for reference and for flat analysis.
 
+In Release 1.3 the seven event counters saturate at 0xFFFF_FFFF instead of
+wrapping (interface specification, Counters). Software that reads a counter
+of 0xFFFF_FFFF should take it as at least 2^32 - 1 events and clear the
+counters (CTRL bit 2). Release 1.3 is an ECO on the Release 1.2 top, and its
+figures are in run x01; they differ from the figures below by at most 1 ps
+of slack and 0.02 mW.
+
 The figures below come from the top's layout of run t11 (after its ECO) and
 the partition's layout of run p05, both rebuilt from a clean checkout of
 commit ``80debef``; these are the layouts of Release 1.2. Release 1.1 (layouts
@@ -213,7 +220,11 @@ Views
 
 ``make views SGU_PARTITION_VIEWS=layout`` writes every view of both levels to
 ``build/views/LEVEL/`` from the final layouts, and then reads them back
-together.
+together. Those are the views of Release 1.2. Release 1.3 is ECO 1 on that
+top, and its views come from ``make eco1-views SGU_PARTITION_VIEWS=layout``
+in ``build/views-eco1/LEVEL/``, with the same files. The partition's views are
+those of Release 1.2, and the top's outline, pins, supply and clock tree are
+unchanged (run x01, whose frozen check compares them with the released top).
 
 .. list-table::
    :header-rows: 1

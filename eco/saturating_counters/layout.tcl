@@ -320,15 +320,15 @@ foreach {counter low} $low_bit {
     place_at $gate [mean_centre [lmap bit $quarter_bits {dict get $bits $bit}]]
     foreach bit $quarter_bits {
       set inst [dict get $bits $bit]
+      set cell $bit_cell
+      if {[get_property [sta_pin $inst D] slack_max] < $fast_bit_slack} {
+        set cell $fast_bit_cell
+      }
       set d_iterm [$inst findITerm D]
       set next_state [$d_iterm getNet]
       set held [new_net ${prefix}_next_$bit]
       $d_iterm disconnect
       $d_iterm connect $held
-      set cell $bit_cell
-      if {[get_property [sta_pin $inst D] slack_max] < $fast_bit_slack} {
-        set cell $fast_bit_cell
-      }
       set hold [new_cell $cell ${prefix}_hold_$bit [list $next_state $quarter_net] $held]
       place_at $hold [inst_centre $inst]
     }
