@@ -21,8 +21,8 @@ include eco/eco.mk
 LEVELS := sgu_partition sgu_top
 
 # CONTINUOUS INTEGRATION
-# Sources and bench at both levels, the partition through global placement, its
-# equivalence with the RTL, the early constraint check of both levels and the
+# Sources and bench at both levels and of ECO 1's patched copy, the partition through global
+# placement, its equivalence with the RTL, the early constraint check of both levels and the
 # floorplan and scan targets of the placed partition.
 .PHONY: ci bench-check early-check floorplan-check
 ci: bench-check depth place-sgu_partition equivalence-sgu_partition early-check floorplan-check
@@ -31,6 +31,8 @@ ci: bench-check depth place-sgu_partition equivalence-sgu_partition early-check 
 bench-check:
 	$(SIGNOFF) run signoff/sgu_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci-sgu_top
 	$(SIGNOFF) run signoff/sgu_partition.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci-sgu_partition
+	$(MAKE) eco1-sources
+	$(SIGNOFF) run signoff/sgu_top_eco1.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci-sgu_top_eco1
 
 early-check: place-sgu_partition synth-sgu_top
 	$(SIGNOFF) run signoff/sgu_partition.toml -j $(SIGNOFF_JOBS) --early build/sgu_partition/3_3_place_gp.def --out build/signoff/early-sgu_partition

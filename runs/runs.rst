@@ -263,3 +263,15 @@ first column gives the lines it comes from. Area is the die.
      - as p05 and t11
      - 0
      - as p05 and t11
+   * - x01 ECO 1, saturating counters, on t11's final database, trials 1 to 6
+       (``runs/x01-eco1-saturating-counters.rst``)
+     - top
+     - GDS of the flow variant ``eco1``; whole sign-off of ``sgu_top_eco1``, every check passing
+       but ``frozen`` (start given as a database) and ``goals``, then ``frozen`` and ``goals``
+       alone with the DEF start, passing
+     - +22.6 (trials: ECO's own -228.7 to +19.7)
+     - 0
+     - +13.6
+     - incremental, no congestion report
+     - 0
+     - as t11
