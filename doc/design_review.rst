@@ -286,8 +286,15 @@ given a test where one can see it. The design and the draw stay as they are.
        The credit rule keeps the entry free while it is written, and the head reads the
        bypass path when the queue is empty, so no port sees it.
      - Survives. Only breaking the credit rule at the partition pins could show it, and the
-       top's issue logic is the only driver of those pins.
+       top's issue logic is the only driver of those pins. A bench check bound into every
+       clock-gate wrapper (a gated clock may rise only while its root clock is high) was tried,
+       and the sign-off command does not take it: its design check fails the bench for reaching
+       inside the design, and its mutant runs simulate the RTL as one flattened netlist with no
+       wrapper module, so the bound check saw nothing: in a run of the top's design, bench
+       and mutant checks with it in place, top 9 survived. The partition's mutants were not
+       run with it.
    * - Top 9: the second result entry's clock gate on the falling edge
      - The result-room rule keeps at most two gathers between the read stage and the select,
        so the second entry is never loaded in the cycle in which entry 0 takes it.
-     - Survives. No input at any port can break that rule inside the bank.
+     - Survives. No input at any port can break that rule inside the bank. The bound
+       clock-edge check of the row above saw nothing in the mutant runs either.
