@@ -275,3 +275,13 @@ first column gives the lines it comes from. Area is the die.
      - incremental, no congestion report
      - 0
      - as t11
+   * - x02 ECO 1 in a clean clone (trial 7's layout, 27 SLVT ORs), SIGNOFF PASS
+     - top
+     - GDS of ``eco1``, whole sign-off of ``sgu_top_eco1`` with ``--record``; every own check of
+       the ECO passes
+     - +20.6
+     - 0
+     - +13.6
+     - incremental, no congestion report
+     - 0
+     - as t11

@@ -36,3 +36,22 @@ sgu_top,setup_slack_ns,0.021565
 sgu_top,synth_cells,47169
 sgu_top,timed_endpoints,61028
 sgu_top,wire_length_um,877156
+sgu_top_eco1,bench_cycles,2112
+sgu_top_eco1,bench_gather_cycles_per_vector,1
+sgu_top_eco1,bench_gather_latency_cycles,8
+sgu_top_eco1,bench_return_select_wait_cycles,6
+sgu_top_eco1,bench_same_bin_cycles_per_update,1
+sgu_top_eco1,bench_scatter_add_cycles_per_vector,2
+sgu_top_eco1,cell_area_um2,10384.6
+sgu_top_eco1,core_area_um2,38805.5
+sgu_top_eco1,die_area_um2,86507.2
+sgu_top_eco1,excepted_endpoints,3504
+sgu_top_eco1,exceptions,12
+sgu_top_eco1,hold_slack_ns,0.013614
+sgu_top_eco1,max_delays_ns,10.943
+sgu_top_eco1,period_ns,0.943
+sgu_top_eco1,power_mw,220.612
+sgu_top_eco1,setup_slack_ns,0.020555
+sgu_top_eco1,synth_cells,47364
+sgu_top_eco1,timed_endpoints,61028
+sgu_top_eco1,wire_length_um,879280

@@ -190,7 +190,27 @@ the patched RTL, proved every point. Coverage fell because the main bench never 
 saturating branch; the saturation bench does, outside the command. The placed-cell count rose by
 342, the logic count of the command (``all_levels_cells``) by 206.
 
-Own checks on the ECO's top (working build of commit ``5aa6cdb``): scan shift through 61 chains
+Run x02: the layout of trial 7 (commit ``a599a0b``; the sources of ``269aabb``), built in a
+clean clone with an empty build folder and the specification lock beside it (``make
+eco1-sgu_top``, on the released top that ``make signoff`` had rebuilt there), and ``signoff run
+signoff/sgu_top_eco1.toml -j 8 --record``: SIGNOFF PASS, 30 checks passing (``frozen`` and
+``goals`` among them) and antenna, rebuilt, faults and record not applicable
+(``runs/sgu_top_eco1.signoff.txt``). Its final DEF has the digest of the project build's. Setup
+at SS is +20.6 ps, 1.0 ps below Release 1.2: the worst path is still ``req_valid`` into the
+request port's level counter, which the ECO does not touch; the counters' worst, the APB clear
+into WRAPPED_LANES bit 3, reads +53.4 ps. Hold at FF +13.6 ps, TT +17.0 ps, SS +17.7 ps; shift
+setup +4.58 ns; IR 1.037%; power 220.61 mW; 342 cells added, 0 removed, resized or moved, 795
+nets rerouted; DRC, LVS and routing pass.
+
+Own checks of x02 (the steps of ``make eco1-checks`` in the clean clone): scan shift through 61
+chains, four-state reset (1500 core cycles), flat timing setup +26.28 ps at SS and hold +7.88 ps
+at FF (t11 +27.03 and +7.88), shift mode passes, port-register skew 20.0 ps at SS, no IR hot spot
+(worst 1.013% VDD, 1.037% VSS), floorplan and scan targets pass, 146,655 placed cells, 38 SRAMs,
+SLVT 3.7%; the saturation bench passes on the patched RTL and the final netlist and fails on the
+frozen RTL; the layout script stops on the partition's database. ``make eco1-views`` built the
+views with the ECO's top and read them back (top ``func`` +15.76 ps hold at FF in the read-back).
+
+Own checks of x01 (working build of commit ``5aa6cdb``, trial 6's layout): scan shift through 61 chains
 passes, the four-state reset check passes (1500 core cycles), flat timing in func at SS reads
 setup +20.76 ps (t11 +27.03 ps, now the GATHER_VECTORS bit 31 path through its OR), no IR hot
 spot (worst 1.013% VDD, 1.037% VSS), floorplan and scan targets pass, SLVT 3.7%, 38 SRAMs.
@@ -199,6 +219,9 @@ What failed or was not run
 --------------------------
 
 - ``frozen`` errored in x01 on the database start, as above; the DEF start serves.
+- A second whole run in the project build, to record beside the clean run, was killed by the
+  machine running out of memory (three top-level runs at once) and was not repeated.
+- The ECO configuration's ``--release`` run: see ``runs/release-1.3.rst``.
 - The incremental global route prints no overflow figure; it wrote no congestion report, which
   it writes only when edges overflow.
 - Top mutant 9 (a result entry's clock gate on the falling edge) survives again. A bench check

@@ -8,15 +8,30 @@ request queue, address generation, slot arbitration, return assembly and the APB
 
 ![Top layout, routed (run t11): four partitions at the corners, the queue SRAMs as three slice pairs across the spine, and its logic](runs/sgu_top.png)
 
-**Status: Release 1.2. Both levels are signed off at the release bars on layouts whose global
-routes end without overflow and with no IR hot spot (runs p05 and t11).** `make signoff
+**Status: Release 1.3 = Release 1.2 with ECO 1, in which the seven event counters saturate at
+0xFFFF_FFFF instead of wrapping (interface specification, Counters).** The ECO is a script on
+Release 1.2's top database (`eco/saturating_counters/layout.tcl`, flow variant `eco1`), with the
+RTL and bench changes as patches in `eco/` that make applies to a copy in `build/eco1`; the frozen
+design's RTL, bench and layout scripts are those of Release 1.2, and `make` rebuilds its
+databases unchanged. The ECO has its own sign-off configuration (`signoff/sgu_top_eco1.toml`:
+the locked top limits, a `[frozen]` table against the released top, and its own goals). Run
+record: `runs/x01-eco1-saturating-counters.rst`; release record: `runs/release-1.3.rst`.
+Run x02 built the ECO in a clean clone with the lock beside it and gave SIGNOFF PASS on its
+configuration (30 checks, `frozen` and the ECO's goals among them), and every own check of the
+ECO's top passed; in the same clone `make signoff` rebuilt the partition and the released top
+with the digests of Release 1.2's build and SIGNOFF PASS at both levels, and the partition passed
+its release bars (`--release`). The ECO's steps ran as the same commands beside `make signoff`,
+which was stopped when it reached them, to save time. The ECO configuration's `--release` run is
+listed under Open. The figures come from the sources of commit `269aabb` and runs p05, t11 and
+x02.
+
+Release 1.2 itself: both levels are signed off at the release bars on layouts whose global
+routes end without overflow and with no IR hot spot (runs p05 and t11). `make signoff
 SIGNOFF_FLAGS=--record` on a clean checkout of commit `80debef` rebuilt both layouts and gave
 SIGNOFF PASS at both levels, and every own check passed (`runs/t11-sram-edge-straps.rst`). The
-release bars (`--release`) then passed at both levels on commit `27806d0`, which adds the
-sign-off record; `runs/release-1.2.rst` gives the commands and verdicts. Later commits change
-records and documents only. The RTL is the frozen RTL of commit `fb9559c`
-(`runs/rtl-freeze.rst`); since the freeze only the testbench and the layout scripts changed. The
-open items are listed below; `signoff/pending` is empty.
+release bars (`--release`) then passed at both levels on commit `27806d0`
+(`runs/release-1.2.rst`). The RTL of the frozen design is the frozen RTL of commit `fb9559c`
+(`runs/rtl-freeze.rst`). The open items are listed below; `signoff/pending` is empty.
 
 ## Targets and results
 
@@ -47,10 +62,35 @@ checks' ("clean build" below) from the same `make signoff` run. Each run's recor
 | Power at the power-virus workload (TT) | estimate only | partition 40.3 mW; whole unit 220.6 mW | p05; t11 |
 | Die | fixed at RTL freeze | 284.04 x 304.56 um (86,507 um2, the limits' goal); partition 137.052 x 83.97 um (11,508 um2) | t11; p05 |
 
+## ECO 1 against its targets
+
+The ECO's own targets stand as goals in `signoff/sgu_top_eco1.toml`, beside the locked top
+limits, which stay as they are. Figures from run x02 against Release 1.2's top (run t11).
+
+| Target | Goal | Measured |
+|---|---|---|
+| Cells added / removed (logic cells; fill and taps are not counted) | at most 400 / 100 | 342 / 0 (none resized or moved) |
+| Start cells moved, pins, outline, clock tree (`[frozen]`) | unchanged | unchanged (`frozen` passes) |
+| Setup at SS, both modes | at least +16.6 ps (Release 1.2 +21.6 ps, less 5 ps) | +20.6 ps func (worst path `req_valid`, untouched); shift +4.58 ns |
+| Hold at FF, TT and SS | at least +8.6 ps (Release 1.2 +13.6 ps, less 5 ps) | +13.6 ps FF, +17.0 ps TT, +17.7 ps SS |
+| Static IR drop, top | within 2.0%, no hot spot | 1.013% VDD, 1.037% VSS; no hot spot (own script) |
+| DRC, LVS | pass | pass, pass |
+| Incremental global route / detailed route | no overflow / 0 violations | no congestion reported / 0 violations |
+| Equivalence with the synthesis of the patched RTL | proved | every point proved (`equiv`); `rtl` rests 2 of 44,024 points on random cycles |
+| Counter saturation on RTL and netlist | tested | saturation bench passes on both, fails on the frozen RTL (own script) |
+| Flat timing, port skew (own scripts) | at least 0; within 47 ps | setup +26.3 ps, hold +7.9 ps at FF; 20.0 ps |
+| Power at the power virus, TT | estimate | 220.61 mW (Release 1.2 220.60 mW) |
+
 ## Closed and open
 
 Closed:
 
+- ECO 1, saturating event counters (Release 1.3): RTL and bench patches in
+  `eco/saturating_counters`, the layout script on the released top (342 cells added, none
+  removed, resized or moved, no start cell moved), its sign-off configuration with a `[frozen]`
+  table (ports, pins, pin order, outline, clock tree and placement unchanged), the saturation
+  bench on the patched RTL and on the ECO's final netlist (it fails on the frozen design), and
+  the ECO's own checks in `make signoff` (`runs/x01-eco1-saturating-counters.rst`).
 - Specification, interface specification, review table with each finding's result, integration
   notes (`doc/`).
 - Protocol models of the messages and of the bank pipeline, each under five minutes (`make model`).
@@ -97,6 +137,13 @@ Closed:
 
 Open:
 
+- Release 1.3's release bars on the ECO configuration: not taken in this release's time. The release bars compare with the committed record, which x02 wrote; a first attempt to record in the project's own build beside the clean run was killed when the machine ran out of memory. Release 1.3 rests on x02's whole sign-off.
+- WRAPPED_LANES bits 1 and 2 of the ECO's netlist rest on 20,000 random cycles in the
+  sign-off's `rtl` check and not on a proof; `equiv` proved them against the synthesis of the
+  patched RTL.
+- The main bench cannot reach a saturated counter (2^32 events), so the ECO's coverage is 99.7%
+  of lines and 99.5% of branches; saturation is tested by the ECO's own bench, which preloads
+  counters by deposits that the sign-off's bench may not make (`runs/x01-eco1-saturating-counters.rst`).
 - The top's setup fell from +65.4 ps (t09) to +20.0 ps (t10) and is +21.6 ps on t11 (the same
   placement), below t06's +37.2 ps: the worst
   path is the input `req_valid` into the request port's level counter, whose register's clock
@@ -107,7 +154,9 @@ Open:
   on the wrong edge. Each loads its register half a cycle early with the same data, and the
   credit rule and the result-room rule keep that register from being read in that half cycle.
   The bench sees only the top's ports and cannot break either rule, so neither can be shown
-  (`doc/design_review.rst`, section Surviving mutants).
+  (`doc/design_review.rst`, section Surviving mutants). A check bound into every clock-gate
+  wrapper was tried: the sign-off's design check rejects a bench that reaches inside the design,
+  and its mutant runs have no wrapper module to bind to, so it saw nothing and is not kept.
 - Nothing in `signoff/pending`. The limits' SRAM power (`macro_mw`) adds to each SRAM's Liberty
   power, as noted under known weaknesses, which we read as a stricter reading of the
   specification's SRAM power and not as a misstated limit.
@@ -166,7 +215,10 @@ scan holder. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | both levels from the checkout to GDS, the sign-off command at each level and every own check |
+| `make signoff` | both levels from the checkout to GDS, ECO 1 included, the sign-off command at each level and on the ECO, and every own check |
+| `make eco1-sgu_top SGU_PARTITION_VIEWS=layout` | ECO 1: the patched copy in `build/eco1`, its synthesis, and the layout script on the released top (flow variant `eco1`) |
+| `make eco1-checks SGU_PARTITION_VIEWS=layout` | the own checks on the ECO's top, the saturation bench (RTL and netlist) and the ECO scripts' bad inputs |
+| `make eco1-views SGU_PARTITION_VIEWS=layout` | the hand-off views with the ECO's top, in `build/views-eco1/` |
 | `make model` | the two protocol models (outside CI; needs the Debian package `rumur`) |
 | `make depth` | the throughput run at `BANK_QUEUE_DEPTH` 4 and 12 |
 | `make finish-sgu_partition`, `make finish-sgu_top SGU_PARTITION_VIEWS=layout` | a level to GDS |
@@ -197,3 +249,4 @@ tools, their versions and the step each one runs are in `tools/README.rst`; noth
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the runs table, run records, pictures and report excerpts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
+| `eco/` | ECO 1: its patches, layout script and make rules |
