@@ -3,7 +3,8 @@ Release 1.3
 
 Release 1.3 is Release 1.2 with ECO 1, the saturating event counters
 (``runs/x01-eco1-saturating-counters.rst``). Its sources are those of commit ``269aabb``, and
-the commit that records them adds the sign-off record of the ECO (``runs/signoff.csv``). The
+commit ``a865137`` adds the sign-off record of the ECO (``runs/signoff.csv``) that the release
+bars compare with. The
 partition and the frozen top are Release 1.2's, rebuilt unchanged. Everything ran in a clean
 clone with an empty build folder and the specification lock beside it, on 15 cores.
 
