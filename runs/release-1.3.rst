@@ -39,10 +39,10 @@ Commands and verdicts
      - the steps of ``make eco1-checks`` and ``make eco1-views``
      - scan shift, four-state, flat timing, port skew, IR hot spots (none), cells and SLVT, floorplan, the saturation bench (passes on RTL and netlist, fails on the frozen RTL), the layout script's bad input, and the views read back: all pass
      -
-   * - Release bars, ECO 1
+   * - Release bars, ECO 1 (the record of x02, as committed)
      - ``signoff run signoff/sgu_top_eco1.toml -j 8 --release``
-     - not run in this release's time; see below
-     -
+     - SIGNOFF PASS, lock passing
+     - 37 min
 
 The ECO's layout and sign-off were started by hand beside the frozen top's sign-off, and
 ``make signoff`` was stopped when it reached the same steps, to save the 40 minutes that the
@@ -51,9 +51,7 @@ steps in sequence would have taken. The commands are those of ``make signoff``.
 Open at release
 ---------------
 
-- The ECO configuration's ``--release`` run was not taken: it needs the record committed first,
-  and a first attempt to record in the project's own build beside the clean run was stopped by
-  the machine running out of memory. Release 1.3 therefore rests on the ECO's whole sign-off
-  (x02) and not on its release bars.
+- A first attempt to record the ECO in the project's own build beside the clean run was killed
+  when the machine ran out of memory, and was not repeated.
 - As in Release 1.2: the top's setup below t06's, the IR window under the west SRAM close to
   the hot-spot thresholds, and two surviving mutants with written reasons.

@@ -221,7 +221,7 @@ What failed or was not run
 - ``frozen`` errored in x01 on the database start, as above; the DEF start serves.
 - A second whole run in the project build, to record beside the clean run, was killed by the
   machine running out of memory (three top-level runs at once) and was not repeated.
-- The ECO configuration's ``--release`` run: see ``runs/release-1.3.rst``.
+- The ECO configuration's ``--release`` run passed on x02's committed record (``runs/release-1.3.rst``).
 - The incremental global route prints no overflow figure; it wrote no congestion report, which
   it writes only when edges overflow.
 - Top mutant 9 (a result entry's clock gate on the falling edge) survives again. A bench check

@@ -20,10 +20,10 @@ Run x02 built the ECO in a clean clone with the lock beside it and gave SIGNOFF 
 configuration (30 checks, `frozen` and the ECO's goals among them), and every own check of the
 ECO's top passed; in the same clone `make signoff` rebuilt the partition and the released top
 with the digests of Release 1.2's build and SIGNOFF PASS at both levels, and the partition passed
-its release bars (`--release`). The ECO's steps ran as the same commands beside `make signoff`,
-which was stopped when it reached them, to save time. The ECO configuration's `--release` run is
-listed under Open. The figures come from the sources of commit `269aabb` and runs p05, t11 and
-x02.
+its release bars (`--release`), as did the ECO's configuration on the committed record of x02.
+The ECO's steps ran as the same commands beside `make signoff`, which was stopped when it
+reached them, to save time. The figures come from the sources of commit `269aabb` and runs p05,
+t11 and x02; Release 1.3 is commit `a865137`, which adds x02's record.
 
 Release 1.2 itself: both levels are signed off at the release bars on layouts whose global
 routes end without overflow and with no IR hot spot (runs p05 and t11). `make signoff
@@ -137,7 +137,6 @@ Closed:
 
 Open:
 
-- Release 1.3's release bars on the ECO configuration: not taken in this release's time. The release bars compare with the committed record, which x02 wrote; a first attempt to record in the project's own build beside the clean run was killed when the machine ran out of memory. Release 1.3 rests on x02's whole sign-off.
 - WRAPPED_LANES bits 1 and 2 of the ECO's netlist rest on 20,000 random cycles in the
   sign-off's `rtl` check and not on a proof; `equiv` proved them against the synthesis of the
   patched RTL.
