@@ -16,23 +16,20 @@ include murphi/model.mk
 include tools/checks.mk
 include flow/views.mk
 include flow/activity.mk
-include eco/eco.mk
 
 LEVELS := sgu_partition sgu_top
 
 # CONTINUOUS INTEGRATION
-# Sources and bench at both levels and of ECO 1's patched copy, the partition through global
-# placement, its equivalence with the RTL, the early constraint check of both levels and the
-# floorplan and scan targets of the placed partition.
+# Sources and bench at both levels, the counter saturation bench on the RTL, the partition
+# through global placement, its equivalence with the RTL, the early constraint check of both
+# levels and the floorplan and scan targets of the placed partition.
 .PHONY: ci bench-check early-check floorplan-check
-ci: bench-check depth place-sgu_partition equivalence-sgu_partition early-check floorplan-check
+ci: bench-check saturation-rtl saturation-fault depth place-sgu_partition equivalence-sgu_partition early-check floorplan-check
 	@echo "ci: all steps passed"
 
 bench-check:
 	$(SIGNOFF) run signoff/sgu_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci-sgu_top
 	$(SIGNOFF) run signoff/sgu_partition.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci-sgu_partition
-	$(MAKE) eco1-sources
-	$(SIGNOFF) run signoff/sgu_top_eco1.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci-sgu_top_eco1
 
 early-check: place-sgu_partition synth-sgu_top
 	$(SIGNOFF) run signoff/sgu_partition.toml -j $(SIGNOFF_JOBS) --early build/sgu_partition/3_3_place_gp.def --out build/signoff/early-sgu_partition
@@ -65,9 +62,37 @@ depth:
 	if SIM_CMD="$(SIM_CMD)" $(PYTHON) scripts/depth_runs.py --depths 2 --out build/depth --files build/depth/files.txt; then \
 	  echo "depth runs passed at depth 2"; exit 1; fi
 
+# COUNTER SATURATION
+# The saturation bench preloads each event counter near the top and checks that it holds at
+# 0xFFFF_FFFF. It runs on the RTL and on the top's final netlist with the partition's, and must
+# fail on a copy of the RTL whose counters wrap.
+SATURATION_DIR = $(BUILD_ROOT)/checks/saturation
+.PHONY: saturation saturation-rtl saturation-netlist saturation-fault
+saturation: saturation-rtl saturation-netlist saturation-fault
+
+saturation-rtl:
+	SIM_CMD="$(SIM_BOUNDED_CMD)" $(PYTHON) scripts/counter_saturation.py --rtl-dir $(PROJECT_ROOT) \
+	  --out $(SATURATION_DIR)/rtl
+
+saturation-netlist:
+	SIM_CMD="$(SIM_BOUNDED_CMD)" $(PYTHON) scripts/counter_saturation.py --rtl-dir $(PROJECT_ROOT) \
+	  --netlist $(sgu_top_CHECK_RESULTS)/6_final.v $(sgu_partition_RESULTS)/6_final.v --out $(SATURATION_DIR)/netlist
+
+saturation-fault:
+	rm -rf $(SATURATION_DIR)/wrapping && mkdir -p $(SATURATION_DIR)/wrapping/sources
+	cp -r rtl $(SATURATION_DIR)/wrapping/sources/
+	ln -s $(PROJECT_ROOT)/tb $(SATURATION_DIR)/wrapping/sources/tb
+	sed -i "s/count_q <= '1;/count_q <= count_sum[31:0];/" $(SATURATION_DIR)/wrapping/sources/rtl/sgu_csr.sv
+	! cmp -s rtl/sgu_csr.sv $(SATURATION_DIR)/wrapping/sources/rtl/sgu_csr.sv
+	if SIM_CMD="$(SIM_BOUNDED_CMD)" $(PYTHON) scripts/counter_saturation.py \
+	  --rtl-dir $(SATURATION_DIR)/wrapping/sources --out $(SATURATION_DIR)/wrapping/run \
+	  > $(SATURATION_DIR)/wrapping/check.log 2>&1; then \
+	  echo "saturation bench passed counters that wrap"; exit 1; fi
+	grep -m 1 "BENCH FAIL" $(SATURATION_DIR)/wrapping/check.log
+
 # SIGN-OFF
-# Every level from the checkout to GDS, ECO 1 included, the sign-off command at each level and on
-# the ECO, and the project's own checks. Every step runs even when an earlier one fails, and
+# Every level from the checkout to GDS, the sign-off command at each level, and the project's
+# own checks. Every step runs even when an earlier one fails, and
 # the summary lists the failures.
 SIGNOFF_STEPS = \
   "partition layout|$(MAKE) finish-sgu_partition abstract-sgu_partition" \
@@ -86,10 +111,7 @@ SIGNOFF_STEPS = \
   "partition floorplan|$(PYTHON) scripts/check_floorplan.py --level sgu_partition --def build/sgu_partition/6_final.def --config flow/sgu_partition/config.mk" \
   "top floorplan|$(PYTHON) scripts/check_floorplan.py --level sgu_top --def build/sgu_top/results/asap7/sgu_top/eco/6_final.def --config flow/sgu_top/config.mk --lef build/sgu_partition/results/asap7/sgu_partition/base/sgu_partition.lef" \
   "depth runs|$(MAKE) depth" \
-  "ECO 1 layout|$(MAKE) eco1-sgu_top SGU_PARTITION_VIEWS=layout" \
-  "ECO 1 sign-off|$(SIGNOFF) run signoff/sgu_top_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
-  "ECO 1 own checks|$(MAKE) eco1-checks SGU_PARTITION_VIEWS=layout" \
-  "ECO 1 hand-off views|$(MAKE) eco1-views SGU_PARTITION_VIEWS=layout"
+  "counter saturation|$(MAKE) saturation SGU_PARTITION_VIEWS=layout"
 
 .PHONY: signoff
 signoff:

@@ -171,11 +171,13 @@ specification) or the layout run that covers the case.
      - Software that samples the event counters at long intervals cannot tell a wrapped count
        from a small one: a counter that passed 2^32 events reads as a few events.
      - medium
-     - ECO 1 (Release 1.3): the seven counters saturate at 0xFFFF_FFFF and hold there until a
-       clear or ``rst_n``. WRAPPED_LANES saturates on the sum of its up to 16 lanes. It is made
-       as an ECO on the released top (``eco/saturating_counters``).
-     - The counter saturation bench on the patched RTL and on the ECO's final netlist, and the
-       equivalence of that netlist with the synthesis of the patched RTL (``sgu_top_eco1``).
+     - ECO 1: the seven counters saturate at 0xFFFF_FFFF and hold there until a clear or
+       ``rst_n``. WRAPPED_LANES saturates on the sum of its up to 16 lanes. Release 1.3 made it
+       as an ECO on Release 1.2's top; from Release 1.4 it is in ``rtl/sgu_csr.sv`` and the top
+       is implemented from that RTL.
+     - The counter saturation bench on the RTL and on the top's final netlist, failing on a copy
+       of the RTL whose counters wrap (``make saturation``); the main bench's reference model
+       saturates; sign-off's equivalence of the final netlist with the RTL's synthesis.
 
 Results
 =======

@@ -220,11 +220,8 @@ Views
 
 ``make views SGU_PARTITION_VIEWS=layout`` writes every view of both levels to
 ``build/views/LEVEL/`` from the final layouts, and then reads them back
-together. Those are the views of Release 1.2. Release 1.3 is ECO 1 on that
-top, and its views come from ``make eco1-views SGU_PARTITION_VIEWS=layout``
-in ``build/views-eco1/LEVEL/``, with the same files. The partition's views are
-those of Release 1.2, and the top's outline, pins, supply and clock tree are
-unchanged (run x01, whose frozen check compares them with the released top).
+together. Release 1.3's views are built from its release commit
+(``a865137``) with ``make eco1-views SGU_PARTITION_VIEWS=layout``.
 
 .. list-table::
    :header-rows: 1

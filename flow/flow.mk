@@ -29,6 +29,9 @@ ASAP7_SYNTH_DONT_USE = $(ASAP7_DONT_USE) DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
 sgu_partition_TOP = sgu_partition
 sgu_partition_RTL ?= $(PROJECT_ROOT)/rtl/sgu_pkg.sv $(PROJECT_ROOT)/rtl/sgu_partition.sv
 sgu_partition_RTL_DIRS ?= $(PROJECT_ROOT)/rtl
+# The partition is synthesized again only when a file of its own design changes, not when the
+# top's RTL does.
+sgu_partition_RTL_SOURCES = $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(PROJECT_ROOT)/designs/sgu_partition.json"))["files"]))'))
 sgu_partition_SDC = $(PROJECT_ROOT)/constraints/sgu_partition.sdc \
   $(PROJECT_ROOT)/constraints/sgu_partition.scan.sdc
 sgu_partition_MACROS = fakeram7_256x32
@@ -68,7 +71,8 @@ $(1)_SRAM_LIBS = $$(foreach macro,$$($(1)_MACROS),$(ASAP7_DIR)/lib/NLDM/$$(macro
 $(1)_SRAM_LEFS = $$(foreach macro,$$($(1)_MACROS),$(ASAP7_DIR)/lef/$$(macro).lef)
 $(1)_HOOKS = $$(filter-out $(FLOW_OWN_SCRIPTS),$$(wildcard $(FLOW_DIR)/$(1)/*) $$(wildcard $(FLOW_DIR)/common/*))
 $(1)_HOOKS_STAMP := $$(call stamp,$(1)-flow,$$($(1)_HOOKS))
-$(1)_SOURCE_STAMP := $$(call stamp,$(1)-sources,$(wildcard $(PROJECT_ROOT)/rtl/*.sv) $$($(1)_SDC) $(TOOLS_DIR)/synth.tcl)
+$(1)_RTL_SOURCES ?= $(wildcard $(PROJECT_ROOT)/rtl/*.sv)
+$(1)_SOURCE_STAMP := $$(call stamp,$(1)-sources,$$($(1)_RTL_SOURCES) $$($(1)_SDC) $(TOOLS_DIR)/synth.tcl)
 $(1)_SDC_STAMP := $$(call stamp,$(1)-sdc,$$($(1)_SDC))
 $(1)_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$$($(1)_WORK) \

@@ -69,5 +69,26 @@ Changes after the first full pass
      - run t05: setup +35.4 ps, bench figures unchanged
 
 Release 1.0 carries the RTL of commit ``fb9559c`` unchanged (``git diff fb9559c -- rtl/`` is
-empty). Since then only the testbench (the return select's bound in the ``latency`` run) and the
-layout scripts changed.
+empty). Up to Release 1.3 only the testbench (the return select's bound in the ``latency`` run)
+and the layout scripts changed.
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Covered by
+   * - ``sgu_csr``: each event counter takes a 33-bit sum and loads all ones when the sum carries
+       out, so it saturates at 0xFFFF_FFFF (Release 1.4, ECO 1 folded into the RTL; in Release
+       1.3 the same change was a patch with a layout ECO)
+     - ECO 1, interface specification, Counters: software that samples the counters at long
+       intervals could not tell a wrapped count from a small one
+     - the main bench's reference model saturates too (the locked bench); the counter saturation
+       bench (``tb/sgu_counter_tb.sv``) on the RTL and on the top's final netlist, and fails on a
+       copy of the RTL whose counters wrap (``make saturation``)
+
+The partition's RTL is unchanged since the freeze, and its synthesis reads only its own files,
+so the top's change does not rebuild it.

@@ -69,8 +69,8 @@ def run(command, out, timeout):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--rtl-dir", type=Path, default=ROOT / "build/eco1",
-                        help="patched copy holding rtl/ and tb/; gate mode takes the bench and SRAM models from it")
+    parser.add_argument("--rtl-dir", type=Path, default=ROOT,
+                        help="folder holding rtl/ and tb/; gate mode takes the bench and SRAM models from it")
     parser.add_argument("--netlist", nargs="+", help="gate mode: the top's netlist, then the partition's")
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--seed", type=int, default=1)
@@ -85,7 +85,7 @@ def main():
         raise SystemExit("SIM_CMD is not set")
     bench = rtl_dir / "tb" / f"{BENCH}.sv"
     if not bench.is_file():
-        raise SystemExit(f"no bench at {bench}: the folder must hold the patched rtl/ and tb/")
+        raise SystemExit(f"no bench at {bench}: the folder must hold rtl/ and tb/")
     macros = rtl_dir / "rtl/macros"
     if not macros.is_dir():
         macros = ROOT / "rtl/macros"

@@ -8,22 +8,14 @@ request queue, address generation, slot arbitration, return assembly and the APB
 
 ![Top layout, routed (run t11): four partitions at the corners, the queue SRAMs as three slice pairs across the spine, and its logic](runs/sgu_top.png)
 
-**Status: Release 1.3 = Release 1.2 with ECO 1, in which the seven event counters saturate at
-0xFFFF_FFFF instead of wrapping (interface specification, Counters).** The ECO is a script on
-Release 1.2's top database (`eco/saturating_counters/layout.tcl`, flow variant `eco1`), with the
-RTL and bench changes as patches in `eco/` that make applies to a copy in `build/eco1`; the frozen
-design's RTL, bench and layout scripts are those of Release 1.2, and `make` rebuilds its
-databases unchanged. The ECO has its own sign-off configuration (`signoff/sgu_top_eco1.toml`:
-the locked top limits, a `[frozen]` table against the released top, and its own goals). Run
-record: `runs/x01-eco1-saturating-counters.rst`; release record: `runs/release-1.3.rst`.
-Run x02 built the ECO in a clean clone with the lock beside it and gave SIGNOFF PASS on its
-configuration (30 checks, `frozen` and the ECO's goals among them), and every own check of the
-ECO's top passed; in the same clone `make signoff` rebuilt the partition and the released top
-with the digests of Release 1.2's build and SIGNOFF PASS at both levels, and the partition passed
-its release bars (`--release`), as did the ECO's configuration on the committed record of x02.
-The ECO's steps ran as the same commands beside `make signoff`, which was stopped when it
-reached them, to save time. The figures come from the sources of commit `269aabb` and runs p05,
-t11 and x02; Release 1.3 is commit `a865137`, which adds x02's record.
+**Status: Release 1.3 is the last release. Release 1.4, a respin of the top with ECO 1 (saturating
+event counters, interface specification, Counters) in its RTL, is in progress.** ECO 1 is now in
+`rtl/sgu_csr.sv` and its bench changes in `tb/` (the main bench is the specification's locked
+bench, whose reference model saturates), and the ECO's own flow (`eco/`, `signoff/sgu_top_eco1.toml`)
+has left main. Release 1.3, Release 1.2's databases with ECO 1 as a layout ECO on the top, is
+rebuilt from its release commit `a865137` with `make signoff` and `make eco1-views
+SGU_PARTITION_VIEWS=layout` (record: `runs/release-1.3.rst`). The figures below are Release
+1.3's until the respin's record replaces them.
 
 Release 1.2 itself: both levels are signed off at the release bars on layouts whose global
 routes end without overflow and with no IR hot spot (runs p05 and t11). `make signoff
