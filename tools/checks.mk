@@ -103,3 +103,25 @@ check-faults: $(sgu_partition_CHECK_NETLISTS) scan-shift-sgu_partition
 	  grep "FLAT TIMING FAIL" $(FAULTS_DIR)/no_block_spef.log; \
 	else echo "no top netlist: the missing-parasitics case is not run"; exit 1; fi
 	@echo "check-faults: every check failed on its bad input"
+
+# HOLD FIX CELLS
+# The top's hold-fix cells by the class of path each one fixes, from the final database and the
+# database before the hold ECO. Release 1.2's top had 6,821 (run h01); Release 1.4 allows half.
+# The count must also fail on a list cut short.
+HOLD_FIX_MAX ?= 3410
+HOLD_FIX_DIR = $(CHECKS_DIR)/hold_fix
+.PHONY: hold-fix-count
+hold-fix-count:
+	rm -rf $(HOLD_FIX_DIR) && mkdir -p $(HOLD_FIX_DIR)
+	env LIB_FILES="$(call asap7_libs,FF) $(sgu_top_MACRO_LIBS) $(sgu_top_PARTITION_FAST_LIB)" \
+	  ODB_FILE=$(sgu_top_CHECK_RESULTS)/6_final.odb BEFORE_ODB_FILE=$(sgu_top_RESULTS)/6_final.odb \
+	  SPEF=$(sgu_top_CHECK_RESULTS)/6_final.spef SDC_FILES="$(sgu_top_SDC)" CSV_FILE=$(HOLD_FIX_DIR)/hold_fix.csv \
+	  $(STA_CMD) scripts/hold_fix_count.tcl > $(HOLD_FIX_DIR)/hold_fix.log 2>&1 \
+	  || (tail -n 20 $(HOLD_FIX_DIR)/hold_fix.log; exit 1)
+	$(PYTHON) scripts/hold_fix_count.py --csv $(HOLD_FIX_DIR)/hold_fix.csv --log $(HOLD_FIX_DIR)/hold_fix.log \
+	  --max $(HOLD_FIX_MAX) --report $(HOLD_FIX_DIR)/hold_fix.rpt
+	head -c 300000 $(HOLD_FIX_DIR)/hold_fix.csv > $(HOLD_FIX_DIR)/cut.csv
+	if $(PYTHON) scripts/hold_fix_count.py --csv $(HOLD_FIX_DIR)/cut.csv --log $(HOLD_FIX_DIR)/hold_fix.log \
+	  --max $(HOLD_FIX_MAX) > $(HOLD_FIX_DIR)/cut.log 2>&1; then \
+	  echo "hold fix count passed a list cut short"; exit 1; fi
+	grep "HOLD FIX COUNT FAIL" $(HOLD_FIX_DIR)/cut.log
