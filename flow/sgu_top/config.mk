@@ -92,7 +92,10 @@ export SCAN_EXCLUDE = u_core_reset.* u_apb_reset.* *_sync.*
 # fast corner, so that the SRAMs' 50 ps input hold needs no delay cells on some 1,600 inputs.
 # Timing is repaired after the tree, once the SDC is read again with the tree built, so port
 # budgets count from the registers' mean clock arrival.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(PNR_CTS_SKEW_OPTION) 50 \
+# The tree builder gives every level above the leaves a double-spaced rule where blocks cover
+# much of the core; 11 of the 20 gcell edges that a first global route left overflowed in the
+# spine carried those nets (run h01, trial 6), so only the upper half of the levels keeps it.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr root_only $(PNR_CTS_SKEW_OPTION) 50 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -root_buf BUFx16f_ASAP7_75t_L
 export PRE_CTS_TCL = $(PROJECT_FLOW)/common/macro_clock_detach.tcl
@@ -103,6 +106,16 @@ export MACRO_CLOCK_PORT = clk
 export MACRO_CLOCK_ADVANCE = 60
 export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export MACRO_CLOCK_DELAY = 40
+# The 818 registers that take the request port's inputs hang behind its clock gate, which the
+# tree builder balanced to the registers' mean. Input hold pairs the reference register's early
+# clock with the capture register's late one, with no common path credited between them, so
+# the gate is fed one level higher (port_clock_advance.tcl): about 14 ps ahead at SS, 6 at FF.
+# Further ahead, the registers that they feed take the hold cells instead (run h01).
+export PORT_CLOCK_PORTS = req_* ret_ready
+export PORT_CLOCK_ADVANCE = 15
+export PORT_CLOCK_LEVELS = 3
+export PORT_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
+export PORT_CLOCK_SKEW_LIMIT = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 6
 export CLOCK_BUFFER_PADDING = 10

@@ -93,39 +93,42 @@ foreach bterm [$block getBTerms] {
 # endpoint under the margin gets a chain of delay cells ahead of its pin, one for every
 # ECO_HOLD_CELL_DELAY ps that it lacks, chosen from the extracted timing before any edit, where
 # setup at the slow corner leaves room for it.
-# Paths from an input port get a margin of their own (ECO_PORT_HOLD_MARGIN): the sign-off timer
-# reads them some 5 ps tighter than this session does (its port budget counts from another
-# register's clock arrival, its port net has a driver, and its own extraction), 9.0 ps against
-# 14.2 ps for req_data[273] into its port register (run t07).
+# Each endpoint is held to a margin at each corner, since this session's extraction reads hold
+# looser than sign-off's: by up to 4.9 ps at FF and 6.0 ps at TT on paths between registers and
+# scan paths, and up to 6.0 and 8.1 ps on paths from input ports (run h01).
 set hold_cell $::env(ECO_HOLD_CELL)
 set short_pins {}
-set widest [expr {max($::env(ECO_HOLD_MARGIN), $::env(ECO_PORT_HOLD_MARGIN))}]
-# Each endpoint counts at the corner where its hold is least.
+set margins [dict create \
+  fast [list $::env(ECO_HOLD_MARGIN) $::env(ECO_PORT_HOLD_MARGIN)] \
+  typical [list $::env(ECO_TYPICAL_HOLD_MARGIN) $::env(ECO_TYPICAL_PORT_HOLD_MARGIN)]]
 set hold_ends [dict create]
 foreach corner {fast typical} {
+  set widest [tcl::mathfunc::max {*}[dict get $margins $corner]]
   foreach path [sta::find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
       -endpoint_path_count 1 -slack_max $widest] {
-    set pin [get_property $path endpoint]
-    set name [get_full_name $pin]
-    set hold [get_property $path slack]
-    if {![dict exists $hold_ends $name] || $hold < [lindex [dict get $hold_ends $name] 0]} {
-      dict set hold_ends $name [list $hold [get_property $path startpoint] $corner]
-    }
+    set name [get_full_name [get_property $path endpoint]]
+    dict set hold_ends $name $corner [list [get_property $path slack] [get_property $path startpoint]]
   }
 }
+
+# Each endpoint counts at the corner where it lacks most.
 foreach name [lsort [dict keys $hold_ends]] {
-  lassign [dict get $hold_ends $name] hold start corner
+  set need ""
+  dict for {corner found} [dict get $hold_ends $name] {
+    lassign $found hold start
+    lassign [dict get $margins $corner] register_margin port_margin
+    set margin [expr {[$start is_top_level_port] ? $port_margin : $register_margin}]
+    if {$need eq "" || $margin - $hold > [lindex $need 0]} {
+      set need [list [expr {$margin - $hold}] $hold $corner]
+    }
+  }
+  lassign $need lack hold corner
+  if {$lack <= 0} {
+    continue
+  }
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
     puts "hold patch: port $name skipped, hold slack $hold"
-    continue
-  }
-  if {[$start is_top_level_port]} {
-    set margin $::env(ECO_PORT_HOLD_MARGIN)
-  } else {
-    set margin $::env(ECO_HOLD_MARGIN)
-  }
-  if {$hold >= $margin} {
     continue
   }
   set setup [get_property $pin slack_max]
@@ -133,12 +136,12 @@ foreach name [lsort [dict keys $hold_ends]] {
     puts "hold patch: $name skipped, hold slack $hold ($corner), setup slack $setup"
     continue
   }
-  lappend short_pins $name $hold $margin $corner
+  lappend short_pins $name $hold $lack $corner
 }
 
 set patch 0
-foreach {name hold margin corner} $short_pins {
-  set cells [expr {max(1, int(ceil(($margin - $hold) / $::env(ECO_HOLD_CELL_DELAY))))}]
+foreach {name hold lack corner} $short_pins {
+  set cells [expr {max(1, int(ceil($lack / $::env(ECO_HOLD_CELL_DELAY))))}]
   for {set cell 0} {$cell < $cells} {incr cell} {
     incr patch
     insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $name] \

@@ -11,6 +11,9 @@ source $::env(PROJECT_FLOW)/common/scan_reorder.tcl
 # QUEUE SRAM CLOCKS
 source $::env(PROJECT_FLOW)/sgu_top/macro_clock_advance.tcl
 
+# PORT REGISTER CLOCKS
+source $::env(PROJECT_FLOW)/sgu_top/port_clock_advance.tcl
+
 # CELL SPACING
 # In the power-virus IR map the worst spots stood at the tree's large buffers, with repair
 # buffers packed beside them, and among the port buffers on the west edge. Those cells keep

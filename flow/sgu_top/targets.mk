@@ -87,13 +87,16 @@ endif
 sgu_top_ECO = $(sgu_top_WORK)/results/asap7/sgu_top/eco
 sgu_top_ECO_LOGS = $(sgu_top_WORK)/logs/asap7/sgu_top/eco
 sgu_top_MACRO_LIBS = $(foreach macro,$(sgu_top_MACROS),$(ASAP7_DIR)/lib/NLDM/$(macro).lib)
-# The hold margin covers the 6 ps by which flat timing across the hierarchy reads port input
-# paths tighter at FF: there the mean clock arrival of the port budgets counts the partitions'
-# registers too. One BUFx2 adds 12 to 15 ps at FF. Sign-off reads paths between registers about
-# 2 ps tighter than the ECO's own timing (11.6 ps against 13.7 ps at the worst, run t07), and
-# paths from input ports about 5 ps tighter, so those have a margin of their own.
-sgu_top_ECO_HOLD_MARGIN = 16
-sgu_top_ECO_PORT_HOLD_MARGIN = 20
+# The hold margins are the measured correlation of this session's timing with sign-off's on
+# Release 1.2's top (run h01): over every endpoint that it read under 40 ps at FF or 50 ps at TT,
+# the ECO read at most 4.9 ps (FF) and 6.0 ps (TT) more slack than sign-off on paths between
+# registers and scan paths, and 6.0 and 8.1 ps on paths from input ports. Its own extraction,
+# with 10 to 17% more capacitance a net, accounts for nearly all of it (with sign-off's
+# parasitics the two agree within 0.3 ps). One BUFx2 adds 12 to 15 ps at FF.
+sgu_top_ECO_HOLD_MARGIN = 5
+sgu_top_ECO_PORT_HOLD_MARGIN = 6.5
+sgu_top_ECO_TYPICAL_HOLD_MARGIN = 6
+sgu_top_ECO_TYPICAL_PORT_HOLD_MARGIN = 8.5
 sgu_top_ECO_HOLD_CELL_DELAY = 10
 sgu_top_ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
 sgu_top_ECO_SETUP_GUARD = 40
@@ -114,7 +117,8 @@ $(sgu_top_ECO)/5_route.odb $(sgu_top_ECO)/5_route.sdc &: $(sgu_top_RESULTS)/6_fi
 	  DONT_USE_CELLS='$(ASAP7_DONT_USE)' PLATFORM_DIR=$(ASAP7_DIR) PROJECT_FLOW=$(FLOW_DIR) \
 	  RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
 	  ECO_HOLD_MARGIN=$(sgu_top_ECO_HOLD_MARGIN) ECO_HOLD_CELL_DELAY=$(sgu_top_ECO_HOLD_CELL_DELAY) ECO_HOLD_CELL=$(sgu_top_ECO_HOLD_CELL) ECO_SETUP_GUARD=$(sgu_top_ECO_SETUP_GUARD) \
-	  ECO_PORT_HOLD_MARGIN=$(sgu_top_ECO_PORT_HOLD_MARGIN) \
+	  ECO_PORT_HOLD_MARGIN=$(sgu_top_ECO_PORT_HOLD_MARGIN) ECO_TYPICAL_HOLD_MARGIN=$(sgu_top_ECO_TYPICAL_HOLD_MARGIN) \
+	  ECO_TYPICAL_PORT_HOLD_MARGIN=$(sgu_top_ECO_TYPICAL_PORT_HOLD_MARGIN) \
 	  ECO_PORT_BUFFER=$(sgu_top_ECO_PORT_BUFFER) \
 	  ECO_TAP_CELL=$(sgu_top_ECO_TAP_CELL) ECO_TAP_DISTANCE=$(sgu_top_ECO_TAP_DISTANCE) \
 	  $(PNR_CMD) $(FLOW_DIR)/sgu_top/eco_hold.tcl > $(sgu_top_ECO_LOGS)/5_4_eco_hold.log 2>&1 \
