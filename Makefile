@@ -111,6 +111,7 @@ SIGNOFF_STEPS = \
   "partition floorplan|$(PYTHON) scripts/check_floorplan.py --level sgu_partition --def build/sgu_partition/6_final.def --config flow/sgu_partition/config.mk" \
   "top floorplan|$(PYTHON) scripts/check_floorplan.py --level sgu_top --def build/sgu_top/results/asap7/sgu_top/eco/6_final.def --config flow/sgu_top/config.mk --lef build/sgu_partition/results/asap7/sgu_partition/base/sgu_partition.lef" \
   "depth runs|$(MAKE) depth" \
+  "hold-fix cells|$(MAKE) hold-fix-count SGU_PARTITION_VIEWS=layout" \
   "counter saturation|$(MAKE) saturation SGU_PARTITION_VIEWS=layout"
 
 .PHONY: signoff

@@ -7,6 +7,12 @@ synth = "build/sgu_top/synth/sgu_top.v"
 def = "build/sgu_top/results/asap7/sgu_top/eco/6_final.def"
 gds = "build/sgu_top/results/asap7/sgu_top/eco/6_final.gds"
 
+# GOALS
+# Release 1.4 takes back the setup margin that Release 1.2 gave away (+21.6 ps at SS)
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.040
+
 # MODES
 [[mode]]
 name = "func"
