@@ -125,3 +125,24 @@ hold-fix-count:
 	  --max $(HOLD_FIX_MAX) > $(HOLD_FIX_DIR)/cut.log 2>&1; then \
 	  echo "hold fix count passed a list cut short"; exit 1; fi
 	grep "HOLD FIX COUNT FAIL" $(HOLD_FIX_DIR)/cut.log
+
+# GLOBAL ROUTE OF THE FINAL TOP
+# The router's own overflow figure for the top's final netlist, after the hold ECO's
+# incremental route. The settings are those of the platform's global route. It must fail on the
+# placed database, which has no wires to set aside.
+GLOBAL_ROUTE_CHECK_DIR = $(CHECKS_DIR)/global_route
+.PHONY: global-route-check
+global-route-check:
+	rm -rf $(GLOBAL_ROUTE_CHECK_DIR) && mkdir -p $(GLOBAL_ROUTE_CHECK_DIR)
+	env ODB_FILE=$(sgu_top_CHECK_RESULTS)/6_final.odb MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 \
+	  MAX_ROUTING_LAYER=M7 LAYER_ADJUSTMENT=0.25 REPORT_FILE=$(GLOBAL_ROUTE_CHECK_DIR)/congestion.rpt \
+	  $(STA_CMD) scripts/global_route_check.tcl > $(GLOBAL_ROUTE_CHECK_DIR)/route.log 2>&1 \
+	  || (tail -n 20 $(GLOBAL_ROUTE_CHECK_DIR)/route.log; exit 1)
+	grep -q "^global route check: finished" $(GLOBAL_ROUTE_CHECK_DIR)/route.log
+	grep -E "Routed nets: [1-9]" $(GLOBAL_ROUTE_CHECK_DIR)/route.log
+	sed -n '/Final congestion report/,/^Total/p' $(GLOBAL_ROUTE_CHECK_DIR)/route.log
+	if env ODB_FILE=$(sgu_top_RESULTS)/3_place.odb MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
+	  LAYER_ADJUSTMENT=0.25 REPORT_FILE=$(GLOBAL_ROUTE_CHECK_DIR)/unrouted.rpt \
+	  $(STA_CMD) scripts/global_route_check.tcl > $(GLOBAL_ROUTE_CHECK_DIR)/unrouted.log 2>&1; then \
+	  echo "global route check passed a database without wires"; exit 1; fi
+	grep "FAIL, no routed net" $(GLOBAL_ROUTE_CHECK_DIR)/unrouted.log
