@@ -112,6 +112,7 @@ SIGNOFF_STEPS = \
   "top floorplan|$(PYTHON) scripts/check_floorplan.py --level sgu_top --def build/sgu_top/results/asap7/sgu_top/eco/6_final.def --config flow/sgu_top/config.mk --lef build/sgu_partition/results/asap7/sgu_partition/base/sgu_partition.lef" \
   "depth runs|$(MAKE) depth" \
   "hold-fix cells|$(MAKE) hold-fix-count SGU_PARTITION_VIEWS=layout" \
+  "global route of the final top|$(MAKE) global-route-check SGU_PARTITION_VIEWS=layout" \
   "counter saturation|$(MAKE) saturation SGU_PARTITION_VIEWS=layout"
 
 .PHONY: signoff
