@@ -178,6 +178,32 @@ specification) or the layout run that covers the case.
      - The counter saturation bench on the RTL and on the top's final netlist, failing on a copy
        of the RTL whose counters wrap (``make saturation``); the main bench's reference model
        saturates; sign-off's equivalence of the final netlist with the RTL's synthesis.
+   * - H1
+     - Release 1.2's top carries 6,821 hold-fix cells (10% of its cells): 3,119 from the repair
+       after the tree and 3,702 from the hold ECO, whose margins of 16 and 20 ps stood well above
+       any measured difference between its timing and sign-off's.
+     - medium
+     - The ECO holds each endpoint to the measured correlation at FF and TT; the request port's
+       clock gate is fed one tree level higher, so its input registers clock ahead of the mean.
+     - ``make hold-fix-count``: every hold-fix cell of the final database by the class of path
+       it fixes, failing above 3,410 (half of Release 1.2's) and on a list cut short.
+   * - H2
+     - The flow's hold ECO and its repair read timing with their own extraction and corner
+       set-up; any margin against sign-off must be a measured figure.
+     - medium
+     - The correlation is measured endpoint by endpoint on the released top for each class of
+       path, and the ECO's margins are those maxima rounded up.
+     - ``scripts/timing_correlation.tcl`` and ``.py`` (run h01), which fail on a missing, cut or
+       unparsed input.
+   * - H3
+     - The top's worst setup path, ``req_valid`` into the request port's level counter
+       (+21.6 ps at SS in Release 1.2), holds the top's setup below its earlier +65 ps.
+     - medium
+     - Measured: its capture register is clocked 9 ps after the mean, not before it; the
+       42.5 ps between its early clock and the reference register's late clock is derate and
+       early/late spread without common-path credit, on 14 cells of logic from the port.
+     - Sign-off's slack check and the ``setup_slack_ns`` goal (at least +40 ps) in
+       ``signoff/sgu_top.toml``.
 
 Results
 =======
@@ -262,6 +288,20 @@ Each row was run on the design as it stands. Bench runs are the sign-off command
    * - S4
      - ``throughput`` passes with arrivals every other cycle over a standing backlog.
      -
+   * - H1
+     - ``make hold-fix-count`` on Release 1.4's top: 3,042 cells (2,676 after the tree, 366 from
+       the ECO), against 6,821 on Release 1.2's and a bound of 3,410 (run t12).
+     - 834 cells after the tree stay on request port inputs (``runs/h01-top-respin.rst``).
+   * - H2
+     - On Release 1.2's top, the ECO read hold at most 4.9 ps (FF) and 6.0 ps (TT) above
+       sign-off between registers and on scan paths, 6.0 and 8.1 ps on port paths; with
+       sign-off's parasitics the two agree within 0.3 ps on port, scan and partition paths (h01).
+     - The flow keeps its own extraction, which reads nets 10 to 17% heavier than sign-off's.
+   * - H3
+     - Sign-off setup at SS +67.3 ps on Release 1.4's top, the goal of at least +40 ps passing
+       (t12); the ``req_valid`` path reads +107.6 ps in the flow's timing.
+     - No change was aimed at the path; the new placement and repair took it off the critical
+       list.
 
 Surviving mutants
 =================
