@@ -8,18 +8,17 @@ delivered as the hardened top ``sgu_top``, which contains four copies of the
 hardened partition ``sgu_partition``. The chip needs only the top's views.
 The partition's are delivered for reference and for flat analysis.
 
-In Release 1.3 the seven event counters saturate at 0xFFFF_FFFF instead of
+From Release 1.3 the seven event counters saturate at 0xFFFF_FFFF instead of
 wrapping (interface specification, Counters). Software that reads a counter
 of 0xFFFF_FFFF should take it as at least 2^32 - 1 events and clear the
-counters (CTRL bit 2). Release 1.3 is an ECO on the Release 1.2 top, and its
-figures are in run x01; they differ from the figures below by at most 1 ps
-of slack and 0.02 mW.
+counters (CTRL bit 2). Release 1.3 made the change as an ECO on the Release 1.2
+top; in Release 1.4 the top is implemented again from RTL that holds it.
 
-The figures below come from the top's layout of run t11 (after its ECO) and
-the partition's layout of run p05, both rebuilt from a clean checkout of
-commit ``80debef``; these are the layouts of Release 1.2. Release 1.1 (layouts
-t09 and p04) had the same outline, supply and clocks; its pin positions and
-figures differ.
+The figures below come from the top's layout of run t12 and the partition's
+layout of run p05, both rebuilt from a clean checkout of commit ``eee6d8f``;
+these are the layouts of Release 1.4. The partition is Release 1.2's, bit for
+bit. The top has the same outline, pins, supply and clocks as Release 1.2; its
+cells, tree and timing differ.
 
 Outline and pins
 ================
@@ -100,14 +99,14 @@ power-virus power, shared between the levels:
    * - top (bumps to partition pins)
      - 2.0%
      - 2.5%
-     - 1.01% VDD, 1.04% VSS (run t11)
+     - 1.01% VDD, 1.04% VSS (run t12)
    * - partition (its pins to its cells)
      - 0.4%
      - 0.5%
      - 0.19% VDD, 0.17% VSS (run p05)
 
-Power at the power-virus workload, at TT, is 220.6 mW for the whole unit
-(run t11) and 40.3 mW for one partition (run p05). The sign-off's power adds
+Power at the power-virus workload, at TT, is 220.1 mW for the whole unit
+(run t12) and 40.3 mW for one partition (run p05). The sign-off's power adds
 the specification's 1.0 mW for each 256x32 SRAM and 2.5 mW for each 64x256
 SRAM to the power that each SRAM's Liberty model already gives, so these
 figures and the drops above are estimates on the high side.
@@ -144,8 +143,11 @@ Port timing
 Port budgets count from the mean arrival of the port's clock at the block's
 own registers (the partitions' registers lie inside their macros and are not
 counted). The port registers lie within 47 ps of that mean, and the build of
-run t11 measured 20.0 ps at SS (Release 1.1: 31.7 ps). The delays below are
-those outside the block.
+run t12 measured 29.4 ps at SS (Release 1.2: 20.0 ps). From Release 1.4 the
+818 registers behind the request port's inputs clock ahead of the mean: on
+average 14.1 ps at SS and 6.9 ps at FF (Release 1.2: 4.3 and 2.6 ps), which
+gives the inputs that much more hold and costs them as much setup, where they
+have over 400 ps to spare. The delays below are those outside the block.
 
 .. list-table::
    :header-rows: 1
@@ -261,7 +263,7 @@ analysis, as the sign-off does. Each written SDC is read back at each corner
 in a fresh session on ``LEVEL.v`` and ``LEVEL.spef``, and must give the same
 worst slack and the same ``check_setup`` report as the source constraints.
 The 29 unread ``apb_wdata`` bits remain as unconstrained endpoints in both.
-On the layouts of runs t11 and p05 (the clean build of ``80debef``) the read-back gave:
+On the layouts of runs t12 and p05 (the clean build of ``eee6d8f``) the read-back gave:
 
 .. list-table::
    :header-rows: 1
@@ -272,10 +274,10 @@ On the layouts of runs t11 and p05 (the clean build of ``80debef``) the read-bac
      - Setup FF
      - Hold FF
    * - ``sgu_top``, ``func``
-     - 19.91 ps
-     - 17.63 ps
-     - 213.17 ps
-     - 15.76 ps
+     - 48.00 ps
+     - 6.40 ps
+     - 211.00 ps
+     - 6.12 ps
    * - ``sgu_partition``, ``func``
      - 33.23 ps
      - 20.76 ps

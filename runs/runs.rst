@@ -285,3 +285,21 @@ first column gives the lines it comes from. Area is the die.
      - incremental, no congestion report
      - 0
      - as t11
+   * - h01 respin of the top with ECO 1 in the RTL, trials 0 to 11 (``runs/h01-top-respin.rst``)
+     - top
+     - GDS; trial 6 with sign-off's slack check; the others with the flow's own timing
+     - +76.3 (trial 6)
+     - 0
+     - +3.6 (trial 6)
+     - 18, 22, 12, 9, 16, 9, 7
+     - not run
+     - as t11
+   * - t12 Release 1.4's top (trial 10 of h01), SIGNOFF PASS (partition p05 rebuilt bit for bit)
+     - top
+     - GDS, whole sign-off with ``--record`` in a clean clone, every own check; 3,042 hold-fix cells
+     - +67.3
+     - 0
+     - +2.7
+     - 9 (final netlist routed again: 8)
+     - 0
+     - as t11

@@ -23,19 +23,19 @@ sgu_top,bench_gather_latency_cycles,8
 sgu_top,bench_return_select_wait_cycles,6
 sgu_top,bench_same_bin_cycles_per_update,1
 sgu_top,bench_scatter_add_cycles_per_vector,2
-sgu_top,cell_area_um2,10348.1
+sgu_top,cell_area_um2,10045.2
 sgu_top,core_area_um2,38805.5
 sgu_top,die_area_um2,86507.2
 sgu_top,excepted_endpoints,3504
 sgu_top,exceptions,12
-sgu_top,hold_slack_ns,0.013615
+sgu_top,hold_slack_ns,0.002723
 sgu_top,max_delays_ns,10.943
 sgu_top,period_ns,0.943
-sgu_top,power_mw,220.6
-sgu_top,setup_slack_ns,0.021565
-sgu_top,synth_cells,47169
+sgu_top,power_mw,220.073
+sgu_top,setup_slack_ns,0.067337
+sgu_top,synth_cells,47364
 sgu_top,timed_endpoints,61028
-sgu_top,wire_length_um,877156
+sgu_top,wire_length_um,871665
 sgu_top_eco1,bench_cycles,2112
 sgu_top_eco1,bench_gather_cycles_per_vector,1
 sgu_top_eco1,bench_gather_latency_cycles,8
