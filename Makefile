@@ -51,12 +51,13 @@ floorplan-check: dplace-sgu_partition
 # PROTOCOL MODELS AND DEPTH RUNS
 # The throughput runs at the smallest and largest accepted bank queue depth, on a copy
 # of the package in build/ (the bench cannot override parameters).
-ASAP7_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+ASAP7_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
 .PHONY: depth
 depth:
 	mkdir -p build/depth
-	$(PYTHON) -c 'import json; d = json.load(open("designs/sgu_top.json")); print("\n".join(d["files"] + ["rtl/macros/fakeram7_64x256.sv", "rtl/macros/fakeram7_256x32.sv", "-v $(ASAP7_CELL_MODELS)"] + d["bench"]["files"]))' > build/depth/files.txt
+	$(PYTHON) -c 'import json; d = json.load(open("designs/sgu_top.json")); print("\n".join(d["files"] + ["rtl/macros/fakeram7_64x256.sv", "rtl/macros/fakeram7_256x32.sv"] + ["-v " + path for path in "$(ASAP7_CELL_MODELS)".split()] + d["bench"]["files"]))' > build/depth/files.txt
 	SIM_CMD="$(SIM_CMD)" $(PYTHON) scripts/depth_runs.py --depths 4 12 --out build/depth --files build/depth/files.txt
 	@echo "depth 2, below the credit loop, must fail:"
 	if SIM_CMD="$(SIM_CMD)" $(PYTHON) scripts/depth_runs.py --depths 2 --out build/depth --files build/depth/files.txt; then \

@@ -387,7 +387,7 @@ including 0x00C.
      - ID
      - RO
      - 0x5347_5501
-     - identifier
+     - bits 31:8 identifier 0x53_4755, bits 7:0 revision
    * - 0x004
      - CTRL
      - RW
@@ -441,6 +441,9 @@ Bits not listed read 0. STATUS busy is 1 while a vector waits or issues, a
 bank credit is outstanding, or a return entry is allocated. The queue level
 is the number of vectors accepted and not yet completely issued, saturating
 at 255.
+
+The revision in ID bits 7:0 is 0x01 in the base design. Each of its bits is
+driven by a tie cell, so a later revision can change it by metal alone.
 
 Counters
 --------

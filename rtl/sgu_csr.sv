@@ -29,7 +29,7 @@ module sgu_csr
   input  logic [LANES-1:0] wrapped_lanes
 );
 
-  localparam logic [31:0] IDENTIFIER = 32'h5347_5501;
+  localparam logic [23:0] IDENTIFIER = 24'h53_4755;
   localparam int COUNTERS = 7;
   localparam int INDEX_ID = 0;
   localparam int INDEX_CTRL = 1;
@@ -51,11 +51,18 @@ module sgu_csr
   logic [31:0] counter [COUNTERS];
   logic [4:0] increment [COUNTERS];
   logic [31:0] read_value;
+  logic [7:0]  revision;
 
   sgu_sync u_request_sync (
     .clk      (clk),
     .data_in  (access_request),
     .data_out (request_sync)
+  );
+
+  sgu_revision #(
+    .REVISION (8'h01)
+  ) u_revision (
+    .revision (revision)
   );
 
   // HANDSHAKE AND CONFIGURATION
@@ -83,7 +90,7 @@ module sgu_csr
   always_comb begin
     read_value = '0;
     case (access_index)
-      4'(INDEX_ID):     read_value = IDENTIFIER;
+      4'(INDEX_ID):     read_value = {IDENTIFIER, revision};
       4'(INDEX_CTRL):   read_value = {30'd0, config_saturate, counter_enable};
       4'(INDEX_STATUS): read_value = {16'd0, queue_level, 7'd0, busy};
       default: begin

@@ -89,6 +89,13 @@ Changes after the freeze
      - the main bench's reference model saturates too (the locked bench); the counter saturation
        bench (``tb/sgu_counter_tb.sv``) on the RTL and on the top's final netlist, and fails on a
        copy of the RTL whose counters wrap (``make saturation``)
+   * - ``sgu_revision`` (new) and ``sgu_csr``: ID bits 7:0 are the revision, 0x01, each bit held
+       by an instantiated tie cell that synthesis and layout keep (Release 1.5)
+     - in Release 1.4 the revision was a constant that synthesis folded into the read
+       multiplexer, so no fix after tape-out could change it, or anything else, by metal alone
+     - the main bench's ID read (0x5347_5501, unchanged); the layout's revision check finds each
+       bit's tie by the read-multiplexer pin that it drives, with a tie of the other polarity
+       beside it (``make spare-check``)
 
 The partition's RTL is unchanged since the freeze, and its synthesis reads only its own files,
-so the top's change does not rebuild it.
+so the top's changes do not rebuild its netlist.
