@@ -674,6 +674,83 @@ top's tracks.
 Routing layers are M1 to M6 in the partitions and up to M7 at the top. M8
 and M9 carry power only.
 
+Spare cells
+-----------
+
+Both levels carry islands of spare cells, so that a functional fix after
+tape-out can be made in metal alone. The mix follows each level's own cell
+usage in synthesis: flip-flops are 27% (partition) and 29% (top) of the
+cells, inverters 17% and 15%, and AND-OR and OR-AND gates of three to eight
+inputs about 45%, with two-input NAND and NOR under 5%. The kit has no 2:1
+multiplexer, so ``AO22x2`` with one of the island's inverters stands in for it.
+Every island holds the same cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``SDFHx1``
+     - 2
+     - scan flop, clocked from the tree and in a scan chain
+   * - ``INVx2``
+     - 2
+     - inverter, select complement of the multiplexer
+   * - ``NAND2x2``, ``NOR2x2``
+     - 1 each
+     - two-input gates
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - complex gates
+   * - ``AO22x2``
+     - 1
+     - 2:1 multiplexer with an inverter
+   * - ``XOR2x2``
+     - 1
+     - parity, compare
+   * - ``BUFx4f``
+     - 1
+     - long ECO nets
+   * - ``TIELOx1``
+     - 1
+     - holds every input of the island
+
+The gates are of size 2 where the kit has it, because an ECO net cannot be
+sized. The island's distance from the logic follows from what such a net may
+cost at SS. An ``AOI22x1`` adds about 4.9 ps per fF and an ``x2`` gate 2.6 ps
+per fF, and M2 to M4 carry 0.15 to 0.19 fF per um, so 20 um of wire costs at
+most 18 ps from an ``x1`` gate and 9 ps from an ``x2`` gate, with under 1 ps
+of wire RC. Every logic cell must therefore lie within 20 um (Manhattan) of
+an island.
+
+The core is cut into squares, 17 um in the partition and 18 um at the top,
+and a square that holds at least 100 logic cells after global placement gets
+an island at its logic cell nearest the mean, which puts the islands among the
+bank pipelines, queues and crossbar stage of the partition and in the spine's
+logic either side of the queue SRAMs. Logic farther than 20 um from every
+island, in the channels between macros, gets islands of its own. The pitch
+gives spares of 1.5 to 2% of the level's logic area. Islands are placed after
+global placement, so the placer's routability spreading does not see them. At
+the top an island's anchor keeps 2 um clear of the gcells whose global route
+overflowed in Release 1.4 (run t12) and of the pin keep-outs and strips.
+
+Spare flops leave the clock net while the tree is built, because on the tree
+they had leaves of their own some 40 ps after the registers' mean, and each
+scan path into them needed hold cells. After the tree each is hung on the tree
+net, ahead of any clock gate, whose clock reaches it nearest the registers'
+mean arrival at FF, at a cost of 0.3 ps per um of distance. A spare flop that
+an ECO uses therefore keeps its scan path and needs no new clock sink. Spares
+are named ``spare_NNN_CELL_K`` by island, with the island's tie
+``spare_NNN_tie``, and an ECO finds them by that name and by place.
+
+The revision bits of the ID register are driven by tie cells of their own
+(``sgu_revision``). The layout finds each one as the only tie cell in the
+fan-in of its read-snapshot register, keeps it and its net from the floorplan
+stage's dead-logic removal and tie-fanout repair, and places a tie of the
+other polarity beside it (``revision_partner_B``) with its output open. A
+change of revision moves the read multiplexer's input to the partner.
+
 Power grid and IR
 =================
 

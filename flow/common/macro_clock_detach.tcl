@@ -16,3 +16,20 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 utl::info FLW 972 "macro clock: [llength $::detached_clock_pins] macro clock pins taken off the tree"
+
+# SPARE FLOP CLOCK PINS
+# Spare flops clocked from the port would get leaves of their own, some 40 ps after the
+# registers' mean, and every scan path into them would then need hold cells. They leave the
+# clock net too, and spare_clock.tcl hangs each on the tree net that clocks it at the mean.
+set ::detached_spare_clocks {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL"} continue
+  if {[$iterm getNet] eq "NULL"} {
+    utl::error FLW 975 "spare clock: [$inst getName] has no clock"
+  }
+  lappend ::detached_spare_clocks [$inst getName]
+  $iterm disconnect
+}
+utl::info FLW 976 "spare clock: [llength $::detached_spare_clocks] spare flop clock pins taken off the tree"

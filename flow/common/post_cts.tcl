@@ -5,6 +5,9 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# SPARE FLOP CLOCKS
+source $::env(PROJECT_FLOW)/common/spare_clock.tcl
+
 # SCAN ORDER
 if {[info exists ::env(SCAN_CHAINS)]} {
   source $::env(PROJECT_FLOW)/common/scan_reorder.tcl

@@ -62,6 +62,20 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export GLOBAL_PLACEMENT_ARGS = -routability_check_overflow 0.6 -routability_target_rc_metric 0.9
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_FLOW)/global_place.tcl
+
+# SPARE CELLS
+# Islands of spares are added after global placement, ahead of the scan chains, to the plan of
+# the specification's floorplan section.
+export SPARE_CELLS = SDFHx1_ASAP7_75t_L 2 INVx2_ASAP7_75t_L 2 NAND2x2_ASAP7_75t_L 1 NOR2x2_ASAP7_75t_L 1 \
+  AOI22x1_ASAP7_75t_L 1 OAI22x1_ASAP7_75t_L 1 AO22x2_ASAP7_75t_L 1 XOR2x2_ASAP7_75t_L 1 BUFx4f_ASAP7_75t_L 1
+export SPARE_TIE = TIELOx1_ASAP7_75t_L
+export SPARE_PITCH = 17
+export SPARE_MIN_CELLS = 100
+export SPARE_CLEARANCE = 2
+export SPARE_MAX_DISTANCE = 20
+export SPARE_EXTRA_ISLANDS = 40
+export SPARE_CLOCK_PORT = clk
+export SPARE_CLOCK_PS_PER_UM = 0.3
 export POST_DETAIL_PLACE_TCL = $(LEVEL_FLOW)/detail_place.tcl
 export SCAN_CHAINS = clk 0 10
 export SCAN_MAX_LENGTH = 1000

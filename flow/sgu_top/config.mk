@@ -26,7 +26,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_FAST
 # The die follows from the partition's outline: two partitions and the vertical channel across,
 # two partitions and the spine band up. The band's height comes from the cut count below, so
 # outline.tcl sets DIE_AREA and CORE_AREA before the floorplan is made.
-export PRE_FLOORPLAN_TCL = $(LEVEL_FLOW)/outline.tcl
+export PRE_FLOORPLAN_TCL = $(LEVEL_FLOW)/pre_floorplan.tcl
 export SPINE_CUT_NETS = 2000
 export SPINE_TRACK_SHARE = 0.5
 export SPINE_CHANNEL = 10
@@ -78,6 +78,25 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GLOBAL_PLACEMENT_ARGS = -routability_check_overflow 0.6 -routability_target_rc_metric 0.85 \
   -routability_inflation_ratio_coef 4
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_FLOW)/global_place.tcl
+
+# SPARE CELLS
+# Islands of spares are added after global placement, ahead of the scan chains, to the plan of
+# the specification's floorplan section. The placer never saw them, so they keep out of the
+# gcells where Release 1.4's global route overflowed (run t12), widened by the clearance.
+export SPARE_CELLS = SDFHx1_ASAP7_75t_L 2 INVx2_ASAP7_75t_L 2 NAND2x2_ASAP7_75t_L 1 NOR2x2_ASAP7_75t_L 1 \
+  AOI22x1_ASAP7_75t_L 1 OAI22x1_ASAP7_75t_L 1 AO22x2_ASAP7_75t_L 1 XOR2x2_ASAP7_75t_L 1 BUFx4f_ASAP7_75t_L 1
+export SPARE_TIE = TIELOx1_ASAP7_75t_L
+export SPARE_PITCH = 18
+export SPARE_MIN_CELLS = 100
+export SPARE_CLEARANCE = 2
+export SPARE_MAX_DISTANCE = 20
+export SPARE_EXTRA_ISLANDS = 40
+export SPARE_CLOCK_PORT = clk
+export SPARE_CLOCK_PS_PER_UM = 0.3
+export SPARE_KEEPOUT = 167.01 96.33 168.15 96.90 151.05 127.11 151.62 129.96 129.39 128.25 129.96 131.67 \
+  153.90 134.52 154.47 135.09
+export REVISION_TIES = 1
+
 export SCAN_CHAINS = clk 40 20 pclk 60 1
 export SCAN_MAX_LENGTH = 1000
 export SCAN_EXCLUDE = u_core_reset.* u_apb_reset.* *_sync.*
@@ -94,7 +113,7 @@ export SCAN_EXCLUDE = u_core_reset.* u_apb_reset.* *_sync.*
 # budgets count from the registers' mean clock arrival.
 # The tree builder gives every level above the leaves a double-spaced rule where blocks cover
 # much of the core; 11 of the 20 gcell edges that a first global route left overflowed in the
-# spine carried those nets (run h01, trial 6), so only the upper half of the levels keeps it.
+# spine carried those nets (run h01, trial 6), so only the root nets keep it (trial 8).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr root_only $(PNR_CTS_SKEW_OPTION) 50 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -root_buf BUFx16f_ASAP7_75t_L
