@@ -146,3 +146,38 @@ global-route-check:
 	  $(STA_CMD) scripts/global_route_check.tcl > $(GLOBAL_ROUTE_CHECK_DIR)/unrouted.log 2>&1; then \
 	  echo "global route check passed a database without wires"; exit 1; fi
 	grep "FAIL, no routed net" $(GLOBAL_ROUTE_CHECK_DIR)/unrouted.log
+
+# SPARE CELLS
+# The spares of each level's final layout: connections, scan chains, distance from the logic,
+# the revision ties at the top, and the spares' power at the typical corner. The revision check
+# must fail on the partition, which has no ID register.
+SPARE_CHECK_DIR = $(CHECKS_DIR)/spares
+spare_setting = $(shell sed -n 's/^export $(2) = //p' $(FLOW_DIR)/$(1)/config.mk)
+spare_check_env = env ODB_FILE=$(2) PROJECT_FLOW=$(FLOW_DIR) SDC_FILES="$($(1)_SDC)" \
+  TYPICAL_LIB_FILES="$(call asap7_libs,TT) $(CHECK_SRAM_LIBS) $(3)" \
+  SPARE_MAX_DISTANCE=$(call spare_setting,$(1),SPARE_MAX_DISTANCE) \
+  REVISION_TIES=$(if $(call spare_setting,$(1),REVISION_TIES),1,0) REVISION_PARTNER_DISTANCE=3
+
+.PHONY: spare-check spare-check-fault
+spare-check:
+	mkdir -p $(SPARE_CHECK_DIR)
+	$(call spare_check_env,sgu_partition,$(sgu_partition_RESULTS)/6_final.odb,) \
+	  POWER_FILE=$(SPARE_CHECK_DIR)/sgu_partition.power.json \
+	  $(STA_CMD) scripts/spare_check.tcl > $(SPARE_CHECK_DIR)/sgu_partition.log 2>&1 \
+	  || (tail -n 30 $(SPARE_CHECK_DIR)/sgu_partition.log; exit 1)
+	$(call spare_check_env,sgu_top,$(sgu_top_CHECK_RESULTS)/6_final.odb,$(sgu_top_PARTITION_TYPICAL_LIB)) \
+	  POWER_FILE=$(SPARE_CHECK_DIR)/sgu_top.power.json \
+	  $(STA_CMD) scripts/spare_check.tcl > $(SPARE_CHECK_DIR)/sgu_top.log 2>&1 \
+	  || (tail -n 30 $(SPARE_CHECK_DIR)/sgu_top.log; exit 1)
+	for level in sgu_partition sgu_top; do \
+	  grep -E "^(revision|spare)" $(SPARE_CHECK_DIR)/$$level.log; \
+	  $(PYTHON) scripts/spare_power.py $(SPARE_CHECK_DIR)/$$level.power.json || exit 1; \
+	done
+
+spare-check-fault:
+	mkdir -p $(SPARE_CHECK_DIR)
+	if $(call spare_check_env,sgu_top,$(sgu_partition_RESULTS)/6_final.odb,) \
+	  POWER_FILE=$(SPARE_CHECK_DIR)/fault.power.json \
+	  $(STA_CMD) scripts/spare_check.tcl > $(SPARE_CHECK_DIR)/fault.log 2>&1; then \
+	  echo "spare check found revision ties in the partition"; exit 1; fi
+	grep "found 0 revision bits" $(SPARE_CHECK_DIR)/fault.log
