@@ -6,6 +6,12 @@ synth = "build/sgu_partition/synth/sgu_partition.v"
 def = "build/sgu_partition/6_final.def"
 gds = "build/sgu_partition/results/asap7/sgu_partition/base/6_final.gds"
 
+# GOALS
+# The spares may cost the partition some of Release 1.4's +34.8 ps at SS, not more than 10 ps.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.025
+
 # MODES
 [[mode]]
 name = "func"

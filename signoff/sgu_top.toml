@@ -8,10 +8,16 @@ def = "build/sgu_top/results/asap7/sgu_top/eco/6_final.def"
 gds = "build/sgu_top/results/asap7/sgu_top/eco/6_final.gds"
 
 # GOALS
-# Release 1.4 takes back the setup margin that Release 1.2 gave away (+21.6 ps at SS)
+# Release 1.4 took back the setup margin that Release 1.2 gave away (+21.6 ps at SS), and the
+# spares of Release 1.5 must not give it away again.
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.040
+
+# Release 1.4's 220.1 mW at the power virus (TT) with room for the spares' clock and leakage
+[[goal]]
+figure = "power_mw"
+max = 222.0
 
 # MODES
 [[mode]]
