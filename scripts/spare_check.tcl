@@ -124,6 +124,7 @@ set places [dict values [dict map {island insts} $islands {
 set worst 0
 set total 0.0
 set logic 0
+set far {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ne "CORE" || [string match spare_* [$inst getName]] || [string match TIE* [$master getName]]} continue
@@ -140,10 +141,15 @@ foreach inst [$block getInsts] {
   incr logic
   if {$nearest > $worst} {
     set worst $nearest
+    set worst_inst $inst
+  }
+  if {$nearest > $::env(SPARE_MAX_DISTANCE) * $dbu} {
+    lappend far [format "%s (%s) %.1f um" [$inst getName] [[$inst getMaster] getName] [expr {$nearest / double($dbu)}]]
   }
 }
-if {$worst > $::env(SPARE_MAX_DISTANCE) * $dbu} {
-  fail [format "a logic cell lies %.1f um from the nearest island, over %.1f um" [expr {$worst / double($dbu)}] $::env(SPARE_MAX_DISTANCE)]
+if {[llength $far]} {
+  fail [format "%d logic cells lie over %.1f um from the nearest island, such as %s" [llength $far] \
+    $::env(SPARE_MAX_DISTANCE) [join [lrange $far 0 9] ", "]]
 }
 
 # REVISION TIES
