@@ -150,12 +150,15 @@ global-route-check:
 # SPARE CELLS
 # The spares of each level's final layout: connections, scan chains, distance from the logic,
 # the revision ties at the top, and the spares' power at the typical corner. The revision check
-# must fail on the partition, which has no ID register.
+# must fail on the partition, which has no ID register. Islands are placed within 20 um of
+# every logic cell after global placement; the tree, repair and legalization move cells, and
+# the distance is taken from the island's middle, so the final layout is held to 30 um.
 SPARE_CHECK_DIR = $(CHECKS_DIR)/spares
+SPARE_FINAL_DISTANCE = 30
 spare_setting = $(shell sed -n 's/^export $(2) = //p' $(FLOW_DIR)/$(1)/config.mk)
 spare_check_env = env ODB_FILE=$(2) PROJECT_FLOW=$(FLOW_DIR) SDC_FILES="$($(1)_SDC)" \
   TYPICAL_LIB_FILES="$(call asap7_libs,TT) $(CHECK_SRAM_LIBS) $(3)" \
-  SPARE_MAX_DISTANCE=$(call spare_setting,$(1),SPARE_MAX_DISTANCE) \
+  SPARE_MAX_DISTANCE=$(SPARE_FINAL_DISTANCE) \
   REVISION_TIES=$(if $(call spare_setting,$(1),REVISION_TIES),1,0) REVISION_PARTNER_DISTANCE=3
 
 .PHONY: spare-check spare-check-fault
