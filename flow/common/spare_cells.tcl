@@ -199,7 +199,7 @@ foreach island $islands {
   set y [expr {$y - ($y - [$core yMin]) % $row_height}]
 
   set tie [odb::dbInst_create $block [$db findMaster $::env(SPARE_TIE)] ${prefix}_tie]
-  set tie_net [odb::dbNet_create $block ${prefix}_tie]
+  set tie_net [odb::dbNet_create $block ${prefix}_low]
   [$tie findITerm [lindex [lmap mterm [[$tie getMaster] getMTerms] {if {[$mterm getIoType] eq "OUTPUT"} {$mterm getName} else continue}] 0]] connect $tie_net
   $tie setLocation $x $y
   $tie setPlacementStatus PLACED
