@@ -33,6 +33,7 @@
       "rtl/sgu_request_queue.sv",
       "rtl/sgu_issue.sv",
       "rtl/sgu_return.sv",
+      "rtl/sgu_revision.sv",
       "rtl/sgu_csr.sv",
       "rtl/sgu_apb.sv",
       "rtl/sgu_top.sv",
