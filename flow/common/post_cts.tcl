@@ -4,9 +4,6 @@
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
-if {[info exists ::env(PORT_HOLD_REFERENCES)]} {
-  source $::env(PROJECT_FLOW)/common/port_hold_references.tcl
-}
 
 # SPARE FLOP CLOCKS
 source $::env(PROJECT_FLOW)/common/spare_clock.tcl
