@@ -723,8 +723,9 @@ per fF, and M2 to M4 carry 0.15 to 0.19 fF per um, so 20 um of wire costs at
 most 18 ps from an ``x1`` gate and 9 ps from an ``x2`` gate, with under 1 ps
 of wire RC. Every logic cell must therefore lie within 20 um (Manhattan) of
 an island's anchor after global placement. The tree, repair and legalization
-then move cells, and the final layout is held to 30 um from an island's middle
-(27 ps from an ``x1`` gate, 14 ps from an ``x2`` gate).
+then move cells, and the island's middle lies up to 3.5 um from its anchor, so
+the final layout is held to 35 um from an island's middle (31 ps from an
+``x1`` gate, 16 ps from an ``x2`` gate at SS).
 
 The core is cut into squares, 17 um in the partition and 18 um at the top,
 and a square that holds at least 100 logic cells after global placement gets
