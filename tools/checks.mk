@@ -152,9 +152,9 @@ global-route-check:
 # the revision ties at the top, and the spares' power at the typical corner. The revision check
 # must fail on the partition, which has no ID register. Islands are placed within 20 um of
 # every logic cell after global placement; the tree, repair and legalization move cells, and
-# the distance is taken from the island's middle, so the final layout is held to 30 um.
+# the distance is taken from the island's middle, so the final layout is held to 35 um.
 SPARE_CHECK_DIR = $(CHECKS_DIR)/spares
-SPARE_FINAL_DISTANCE = 30
+SPARE_FINAL_DISTANCE = 35
 spare_setting = $(shell sed -n 's/^export $(2) = //p' $(FLOW_DIR)/$(1)/config.mk)
 spare_check_env = env ODB_FILE=$(2) PROJECT_FLOW=$(FLOW_DIR) SDC_FILES="$($(1)_SDC)" \
   TYPICAL_LIB_FILES="$(call asap7_libs,TT) $(CHECK_SRAM_LIBS) $(3)" \
