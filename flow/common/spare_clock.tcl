@@ -47,6 +47,10 @@ if {![llength $taps]} {
   utl::error FLW 977 "spare clock: the tree of $::env(SPARE_CLOCK_PORT) has no driver with a rising edge"
 }
 
+# SPARE_CLOCK_PER_NET, where set, caps the spare flops that one tree net takes: uncapped, up to
+# 26 went to one leaf of the top, whose clock slew at TT then reached 93 ps (run t13).
+set per_net [expr {[info exists ::env(SPARE_CLOCK_PER_NET)] ? $::env(SPARE_CLOCK_PER_NET) : 0}]
+set taken [dict create]
 set target [mean_clock_arrival $::env(SPARE_CLOCK_PORT) fast]
 set weight [expr {$::env(SPARE_CLOCK_PS_PER_UM) / double($dbu)}]
 foreach name $::detached_spare_clocks {
@@ -57,6 +61,7 @@ foreach name $::detached_spare_clocks {
   set best ""
   foreach tap $taps {
     lassign $tap net arrival sinks
+    if {$per_net && [dict exists $taken $net] && [dict get $taken $net] >= $per_net} continue
     set distance ""
     foreach sink $sinks {
       set reach [expr {abs([lindex $sink 0] - $x) + abs([lindex $sink 1] - $y)}]
@@ -71,6 +76,7 @@ foreach name $::detached_spare_clocks {
     }
   }
   [$inst findITerm CLK] connect [lindex $best 1]
+  dict incr taken [lindex $best 1]
 }
 estimate_parasitics -placement
 
