@@ -16,15 +16,18 @@ include murphi/model.mk
 include tools/checks.mk
 include flow/views.mk
 include flow/activity.mk
+include eco/eco.mk
 
 LEVELS := sgu_partition sgu_top
 
 # CONTINUOUS INTEGRATION
-# Sources and bench at both levels, the counter saturation bench on the RTL, the partition
+# Sources and bench at both levels, the counter saturation bench on the RTL, ECO 2's patched
+# copy (sources, bench, mutants and its saturation bench with its faults), the partition
 # through global placement, its equivalence with the RTL, the early constraint check of both
 # levels and the floorplan and scan targets of the placed partition.
 .PHONY: ci bench-check early-check floorplan-check
-ci: bench-check saturation-rtl saturation-fault depth place-sgu_partition equivalence-sgu_partition early-check floorplan-check
+ci: bench-check saturation-rtl saturation-fault eco2-bench-check eco2-saturation-rtl eco2-saturation-faults \
+    depth place-sgu_partition equivalence-sgu_partition early-check floorplan-check
 	@echo "ci: all steps passed"
 
 bench-check:
@@ -92,9 +95,9 @@ saturation-fault:
 	grep -m 1 "BENCH FAIL" $(SATURATION_DIR)/wrapping/check.log
 
 # SIGN-OFF
-# Every level from the checkout to GDS, the sign-off command at each level, and the project's
-# own checks. Every step runs even when an earlier one fails, and
-# the summary lists the failures.
+# Every level from the checkout to GDS, ECO 2 on the base top, the sign-off command at each
+# level and for ECO 2, and the project's own checks. Every step runs even when an earlier one
+# fails, and the summary lists the failures.
 SIGNOFF_STEPS = \
   "partition layout|$(MAKE) finish-sgu_partition abstract-sgu_partition" \
   "partition sign-off|$(SIGNOFF) run signoff/sgu_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
@@ -114,7 +117,12 @@ SIGNOFF_STEPS = \
   "depth runs|$(MAKE) depth" \
   "hold-fix cells|$(MAKE) hold-fix-count SGU_PARTITION_VIEWS=layout" \
   "global route of the final top|$(MAKE) global-route-check SGU_PARTITION_VIEWS=layout" \
-  "counter saturation|$(MAKE) saturation SGU_PARTITION_VIEWS=layout"
+  "counter saturation|$(MAKE) saturation SGU_PARTITION_VIEWS=layout" \
+  "spare cells and revision ties|$(MAKE) spare-check spare-check-fault SGU_PARTITION_VIEWS=layout" \
+  "ECO 2 layout|$(MAKE) eco2-sources eco2-sgu_top SGU_PARTITION_VIEWS=layout" \
+  "ECO 2 sign-off|$(SIGNOFF) run signoff/sgu_top_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
+  "ECO 2 checks|$(MAKE) eco2-checks eco2-saturation-rtl eco2-saturation-faults SGU_PARTITION_VIEWS=layout" \
+  "ECO 2 hand-off views|$(MAKE) eco2-views SGU_PARTITION_VIEWS=layout"
 
 .PHONY: signoff
 signoff:

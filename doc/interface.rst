@@ -461,6 +461,27 @@ Wrapped lanes are counted at address generation, vectors when they leave the
 head and bank stalls a few cycles after the stall, so a read taken right
 after traffic stops may not yet include the last events.
 
+Overflow flag (ECO 2)
+---------------------
+
+The flag is present only in the ECO 2 layout, whose ID reads 0x5347_5502
+(revision 0x02). The base layout reads STATUS bit 1 as 0.
+
+STATUS bit 1 is a sticky overflow flag shared by the seven counters. It is
+set when a counter counts and its sum passes 0xFFFF_FFFF, which needs CTRL
+bit 0 at 1 in that ``clk`` cycle. A sum of exactly 0xFFFF_FFFF does not set
+it, and neither do events at a saturated counter while counting is disabled.
+Once set, the flag reads 1 until CTRL bit 2 or ``rst_n`` clears it, at the
+same edge as the counters. The saturating mode (CTRL bit 1) has no effect on
+it.
+
+An addition that passes the top at ``clk`` edge N sets the flag at edge
+N + 1. A read snapshot taken at edge M returns the flag as it stood before
+M. A flag that was 0 therefore reads 0 for M up to N + 1 and 1 from N + 2
+on, unless a clear comes in between. A clear or reset wins over a set. A
+clear performed at edge N or N + 1, or the synchronized core reset asserted
+at either edge, leaves the flag at 0.
+
 Transfers between the clocks
 ----------------------------
 
