@@ -8,12 +8,12 @@ ECO2_WORK = $(BUILD_ROOT)/eco2
 ECO2_PATCHES = $(ECO2_DIR)/sgu_csr.patch $(ECO2_DIR)/bench.patch
 ECO2_SOURCES_STAMP := $(call stamp,eco2-sources,$(wildcard $(PROJECT_ROOT)/rtl/*.sv $(PROJECT_ROOT)/rtl/macros/*.sv \
   $(PROJECT_ROOT)/tb/*.sv $(PROJECT_ROOT)/tests/*.sv $(PROJECT_ROOT)/tests/cases/* $(PROJECT_ROOT)/model/*.py) \
-  $(PROJECT_ROOT)/designs/sgu_top.json $(ECO2_PATCHES))
+  $(PROJECT_ROOT)/designs/sgu_top.json $(PROJECT_ROOT)/eco/eco.mk $(ECO2_PATCHES))
 
 # PATCHED SOURCES
 # A patch must apply exactly, without fuzz. The copy's trace is written again by the copy's
 # model, because the trace reads the ID register. The design description names the copy's
-# files, so that sign-off reads the patched RTL and bench.
+# files and its trace, so that sign-off reads the patched RTL, bench and trace.
 $(ECO2_WORK)/designs/sgu_top.json: $(ECO2_SOURCES_STAMP)
 	rm -rf $(ECO2_WORK)/rtl $(ECO2_WORK)/tb $(ECO2_WORK)/tests $(ECO2_WORK)/model $(ECO2_WORK)/designs
 	mkdir -p $(ECO2_WORK)/designs
@@ -30,6 +30,9 @@ $(ECO2_WORK)/designs/sgu_top.json: $(ECO2_SOURCES_STAMP)
 	  design["bench"]["files"] = [local(path) for path in design["bench"]["files"]]; \
 	  design["bench"]["data"] = [local(path) for path in design["bench"]["data"]]; \
 	  design["model"] = local(design["model"]); \
+	  trace = "+trace=" + local("tests/cases/sgu_trace.txt"); \
+	  design["bench"]["plusargs"] = [args + " " + trace if args.startswith("+test=trace") else args \
+	    for args in design["bench"]["plusargs"]]; \
 	  json.dump(design, open("$@.new", "w"), indent=2)'
 	mv $@.new $@
 
