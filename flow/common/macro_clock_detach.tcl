@@ -21,8 +21,9 @@ utl::info FLW 972 "macro clock: [llength $::detached_clock_pins] macro clock pin
 # Spare flops clocked from the port would get leaves of their own, some 40 ps after the
 # registers' mean, and every scan path into them would then need hold cells. They leave the
 # clock net too, and spare_clock.tcl hangs each on the tree net that clocks it at the mean.
+# Where SPARE_CLOCK_AFTER_TREE is 0 they stay on the net and the tree builder serves them.
 set ::detached_spare_clocks {}
-foreach inst [$block getInsts] {
+foreach inst [expr {$::env(SPARE_CLOCK_AFTER_TREE) ? [$block getInsts] : {}}] {
   if {![string match spare_* [$inst getName]]} continue
   set iterm [$inst findITerm CLK]
   if {$iterm eq "NULL"} continue

@@ -4,6 +4,9 @@
 # costs SPARE_CLOCK_PS_PER_UM, so that no long clock stub is drawn for a few ps.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+if {![llength $::detached_spare_clocks]} {
+  return
+}
 
 proc spare_rise_arrival {pin} {
   with_output_to_variable text [list report_arrival -scene fast -digits 6 $pin]

@@ -75,6 +75,7 @@ export SPARE_CLEARANCE = 2
 export SPARE_MAX_DISTANCE = 20
 export SPARE_EXTRA_ISLANDS = 40
 export SPARE_CLOCK_PORT = clk
+export SPARE_CLOCK_AFTER_TREE = 1
 export SPARE_CLOCK_PS_PER_UM = 0.3
 export POST_DETAIL_PLACE_TCL = $(LEVEL_FLOW)/detail_place.tcl
 export SCAN_CHAINS = clk 0 10

@@ -1,0 +1,159 @@
+h02: spare cells and a metal-programmable revision at both levels (Release 1.5 base)
+=====================================================================================
+
+Release 1.4 held no spare cell, and its ID register's revision was a constant that synthesis
+folded into the read multiplexer, so a fix after tape-out would have needed every mask again.
+This run gives both levels islands of spare cells to the plan in the specification's floorplan
+section (Spare cells), and makes the revision (ID bits 7:0, 0x01) a tie cell a bit with a tie
+of the other polarity beside it. Both levels were implemented again: the partition first (p10),
+then the top on its views (t13).
+
+What was built
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition (p10)
+     - Top (t13)
+   * - islands (by squares / for outlying logic)
+     - 30 (26 at 17 um / 4)
+     - 106 (100 at 18 um / 6)
+   * - spare cells, of which scan flops
+     - 330, 60 (each of four copies)
+     - 1,166, 212
+   * - cells by type, each island
+     - 2 ``SDFHx1``, 2 ``INVx2``, ``NAND2x2``, ``NOR2x2``, ``AOI22x1``, ``OAI22x1``, ``AO22x2``, ``XOR2x2``, ``BUFx4f``, ``TIELOx1``
+     - same
+   * - spare area, share of the standard cells
+     - 55.5 um2, 1.62%
+     - 196.3 um2, 1.92%
+   * - logic cell to its nearest island, after global placement (limit 20 um)
+     - 17.1 um at most, 7.8 um on average
+     - 19.6 um at most, 8.0 um on average
+   * - same, final layout, from the island's middle (limit 35 um)
+     - 19.5 um at most, 8.0 um on average
+     - 30.8 um at most, 8.2 um on average
+   * - spare flops' clock at FF, against the registers' mean
+     - 110.8 to 125.4 ps, mean 118.2 (mean 111.6)
+     - 208.7 to 263.8 ps, mean 223.1 (mean 210.4)
+   * - spares' power at TT (power-virus activity; flops' clock pins nearly all of it)
+     - 0.104 mW, leakage 0.53 uW (each copy)
+     - 0.351 mW, leakage 1.88 uW
+
+The partition's utilization is 56.8% with the spares and 56.3% without them, on its unchanged
+outline (Release 1.4: 56.1%). Figures come from ``make spare-check`` and the flow logs of the
+clean build; the check also finds each revision bit's tie by the read-multiplexer pin that it
+drives and its partner of the other polarity 0.3 to 1.8 um away, and fails on the partition
+taken as a top, which has no ID register.
+
+Trials
+------
+
+Every top trial ran the whole flow (about five minutes on eight threads); the hold-fix count is
+``make hold-fix-count`` on the hold ECO's final database, the overflow the router's final
+figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Hold-fix cells
+     - Overflow (gcell edges)
+     - Flow setup (ps)
+   * - A
+     - spares added, spare flops on the clock net while the tree is built
+     - 3,412 (96 on scan paths into spare flops, clocked some 40 ps after the mean)
+     - 9
+     - 37.0
+   * - B
+     - spare flops off the net during the tree, hung after it on the tap nearest the mean
+     - 2,807
+     - 9 (11 tracks), island 053 among them
+     - 38.5
+   * - C
+     - the further attempt at the overflow: islands of two rows, the whole island 3 um clear
+       of t12's overflowed gcells and the keep-outs
+     - 4,311
+     - 12, in the M4 column under the centre pair's west SRAM
+     - 28.5
+   * - p08
+     - partition: port hold also checked against the three registers nearest each corner's
+       mean (see below); four top runs on it, with three feeds of the request port's clock
+     - 3,936 to 4,572
+     - 1
+     - 24.1 to 49.1
+   * - t13
+     - partition p10 (B's partition with its scan inputs delayed after routing), top as B
+     - 2,525
+     - 1
+     - 45.6
+
+C was not adopted: it moved the overflow rather than removing it, and took the tree to
+4,311 hold-fix cells. The top's hold-fix count swings between runs whose inputs differ only
+slightly (the placer is timing-driven and reads the partition's views), mostly on the request
+port's inputs and on the paths from its registers into the address generator. In the p08 runs
+the request port's gate could only be fed 2 ps or 24 ps ahead of the mean; 24 ps cost 2,554
+cells on the paths into the address generator. The feed rule of Release 1.4 stands.
+
+Partition hold at TT
+--------------------
+
+The first sign-off of the partition with spares (p06) failed hold at TT by 0.15 fs, from
+``scan_in[0]`` into its chain's first flop, which the repair after the tree had met by 6 ps at
+FF in its own timing (+0.5 ps at FF in sign-off). Sign-off picks the port budget's reference
+register one corner a session, and the flow one for all corners. Adding the typical corner to
+the flow's repair (setup fell to +16 to +25 ps in the abstract's timing), a 7 ps hold margin
+(the same path still -0.2 fs), and checking port hold against the three registers nearest each
+corner's mean (p08: hold +4.2 ps, setup +25.9 ps, but every top on it over the hold-fix bound)
+were tried. p10 keeps p06's layout and gives each of the ten scan inputs one more buffer once the
+layout is routed, with the changed nets routed again: sign-off slack passes at every corner.
+
+Correlation of the flow's timing with sign-off's on t13
+-------------------------------------------------------
+
+``scripts/timing_correlation.tcl`` and ``.py`` on t13's final database against its sign-off
+timing, flow slack less sign-off slack over the worst 200 endpoints of each class, hold (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - FF max, t13 (Release 1.2)
+     - TT max, t13 (Release 1.2)
+     - ECO margin FF / TT
+   * - paths from input ports
+     - 2.19 (6.02)
+     - 3.66 (8.10)
+     - 6.5 / 8.5
+   * - between registers
+     - 4.75 (4.86)
+     - 5.40 (6.00)
+     - 5 / 6
+   * - scan
+     - 4.48 (4.46)
+     - 5.46 (5.67)
+     - 5 / 6
+   * - from the partitions
+     - 0.97 (2.85)
+     - 0.83 (3.51)
+     - 5 / 6
+
+Every margin stays at or above both measurements, so the hold ECO's margins are unchanged. The
+flow's clock arrivals read 2.4 to 2.8 ps earlier than sign-off's on average.
+
+Result
+------
+
+SIGNOFF_RESULT_TABLE
+
+Open
+----
+
+- The top's global route ends with 1 overflowed gcell edge (final netlist routed again: 4),
+  against 9 in Release 1.4; 0 stays the target.
+- The hold-fix count swings by some 2,000 cells between near-identical runs; t13 is at 2,525.
+- Spare flops at the top clock 12.7 ps after the registers' mean on average at FF, up to 53 ps
+  where no earlier tap lies near an island.
