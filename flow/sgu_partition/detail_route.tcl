@@ -1,7 +1,7 @@
 # SCAN INPUT DELAY
 # A scan input's hold from its port is timed against the port budget's reference register. The
 # repair after the tree met 6 ps on the scan inputs at FF in its own timing, and sign-off read
-# +0.5 ps at FF and 0.0 ps at TT on one of them (run p06). Each scan input gets one more cell of
+# +0.5 ps at FF and -0.15 ps at TT on one of them (run p06). Each scan input gets one more cell of
 # delay ahead of its loads once the layout is routed, so that no other net is placed or routed
 # anew, and the changed nets are routed again.
 set block [ord::get_db_block]
