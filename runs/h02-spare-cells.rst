@@ -34,13 +34,13 @@ What was built
      - 19.6 um at most, 8.0 um on average
    * - same, final layout, from the island's middle (limit 35 um)
      - 19.5 um at most, 8.0 um on average
-     - 30.8 um at most, 8.2 um on average
+     - 30.3 um at most, 8.2 um on average
    * - spare flops' clock at FF, against the registers' mean
-     - 110.8 to 125.4 ps, mean 118.2 (mean 111.6)
-     - 208.7 to 263.8 ps, mean 223.1 (mean 210.4)
+     - 110.8 to 125.4 ps, mean 118.2 (mean 111.6), hung on the tree after it is built
+     - served by the tree builder
    * - spares' power at TT (power-virus activity; flops' clock pins nearly all of it)
      - 0.104 mW, leakage 0.53 uW (each copy)
-     - 0.351 mW, leakage 1.88 uW
+     - 0.350 mW, leakage 1.88 uW
 
 The partition's utilization is 56.8% with the spares and 56.3% without them, on its unchanged
 outline (Release 1.4: 56.1%). Figures come from ``make spare-check`` and the flow logs of the
@@ -85,11 +85,23 @@ figure.
      - 3,936 to 4,572
      - 1
      - 24.1 to 49.1
-   * - t13
+   * - D
      - partition p10 (B's partition with its scan inputs delayed after routing), top as B
      - 2,525
      - 1
      - 45.6
+   * - E
+     - as D, at most three spare flops on one tree net (D put 26 on one leaf, whose clock slew
+       at TT reached 93 ps in sign-off)
+     - 2,540
+     - 2
+     - 42.3
+   * - t13
+     - as D, but the top's spare flops stay on the clock net while the tree is built (E still
+       took 19 leaf pins over the 60 ps clock slew limit at TT, to 81 ps)
+     - 2,533
+     - 3
+     - 28.4
 
 C was not adopted: it moved the overflow rather than removing it, and took the tree to
 4,311 hold-fix cells. The top's hold-fix count swings between runs whose inputs differ only
@@ -101,12 +113,12 @@ cells on the paths into the address generator. The feed rule of Release 1.4 stan
 Partition hold at TT
 --------------------
 
-The first sign-off of the partition with spares (p06) failed hold at TT by 0.15 fs, from
+The first sign-off of the partition with spares (p06) failed hold at TT by 0.15 ps, from
 ``scan_in[0]`` into its chain's first flop, which the repair after the tree had met by 6 ps at
 FF in its own timing (+0.5 ps at FF in sign-off). Sign-off picks the port budget's reference
 register one corner a session, and the flow one for all corners. Adding the typical corner to
 the flow's repair (setup fell to +16 to +25 ps in the abstract's timing), a 7 ps hold margin
-(the same path still -0.2 fs), and checking port hold against the three registers nearest each
+(the same path still -0.2 ps), and checking port hold against the three registers nearest each
 corner's mean (p08: hold +4.2 ps, setup +25.9 ps, but every top on it over the hold-fix bound)
 were tried. p10 keeps p06's layout and gives each of the ten scan inputs one more buffer once the
 layout is routed, with the changed nets routed again: sign-off slack passes at every corner.
@@ -147,13 +159,58 @@ flow's clock arrivals read 2.4 to 2.8 ps earlier than sign-off's on average.
 Result
 ------
 
-SIGNOFF_RESULT_TABLE
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of ``ec142c2`` with the specification
+lock beside it: SIGNOFF PASS for the partition (28 checks) and the base top (29 checks), then
+the IR hot spots, hand-off views with their read-back, scan shift, the four-state reset check and
+port-register skew passed, and flat timing failed at the top (below). The run was stopped
+before its last steps. Its databases equal the working build's bit for bit, where the other own
+checks ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (p05, t12)
+     - Release 1.5 base (p10, t13)
+   * - partition setup at SS / hold (worst corner), sign-off
+     - +34.8 / +6.1 ps
+     - +30.3 / +1.3 ps (FF)
+   * - top setup at SS / hold at FF, TT, SS, sign-off
+     - +67.3 / +2.7, +7.8, +6.5 ps
+     - +44.4 / +2.2, +8.0, +8.4 ps
+   * - flat timing at the top, setup SS / hold (own script)
+     - +39.4 / +6.1 ps
+     - +28.4 / -2.4 ps at SS, from ``scan_in[54]`` (fails)
+   * - power at the power virus, TT, whole unit / one partition
+     - 220.1 / 40.3 mW
+     - 220.6 / 40.4 mW
+   * - IR drop, top / partition
+     - 1.037% / 0.189%
+     - 1.040% / 0.179%, no hot spot
+   * - hold-fix cells at the top (bound 3,410)
+     - 3,042
+     - 2,533
+   * - global route, top (final netlist routed again)
+     - 9 (8)
+     - 3 (1)
+   * - cells: logic of every level / placed at the top
+     - 113,236 / 61,976
+     - 113,068 / 62,937
+   * - SLVT share
+     - 4.7%
+     - 3.2%
+   * - port-register skew at the top, SS (own script)
+     - 29.4 ps
+     - 23.0 ps
 
 Open
 ----
 
-- The top's global route ends with 1 overflowed gcell edge (final netlist routed again: 4),
+- The top's global route ends with 3 overflowed gcell edges (final netlist routed again: 1),
   against 9 in Release 1.4; 0 stays the target.
-- The hold-fix count swings by some 2,000 cells between near-identical runs; t13 is at 2,525.
-- Spare flops at the top clock 12.7 ps after the registers' mean on average at FF, up to 53 ps
-  where no earlier tap lies near an island.
+- Flat timing at the top misses hold by 2.4 ps at SS from ``scan_in[54]`` into its chain's first
+  flop; sign-off's hold on the top passes at every corner. The partition's scan inputs got a
+  delay cell for the same kind of path; the top's did not.
+- The hold-fix count swings by some 2,000 cells between near-identical runs; t13 has 2,533.
+- At the top the tree builder gives the spare flops leaves of their own, so their clock is not
+  held to the registers' mean, and scan paths into them may need hold cells.

@@ -303,3 +303,57 @@ first column gives the lines it comes from. Area is the die.
      - 9 (final netlist routed again: 8)
      - 0
      - as t11
+   * - p06 partition with spares (``runs/h02-spare-cells.rst``), sign-off FAIL
+     - partition
+     - GDS, whole sign-off
+     - +43.4
+     - 0
+     - -0.15 (TT, a scan input)
+     - 0
+     - 0
+     - 11,508
+   * - p08 partition, port hold checked against three references a corner, not adopted
+     - partition
+     - GDS, sign-off's slack check
+     - +25.9
+     - 0
+     - +4.2
+     - not read
+     - not run
+     - 11,508
+   * - p10 Release 1.5's partition (p06 with its scan inputs delayed after routing), SIGNOFF PASS
+     - partition
+     - GDS, whole sign-off with ``--record`` in a clean clone
+     - +30.3
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - 11,508
+   * - h02 spares at the top, trials A to E (``runs/h02-spare-cells.rst``)
+     - top
+     - GDS with the flow's own timing; B and D with sign-off
+     - +28.5 to +49.1 (flow)
+     - 0
+     - not read
+     - 9, 9, 12, 1, 1, 2
+     - not run
+     - as t11
+   * - t13 Release 1.5's base top (partition p10)
+     - top
+     - GDS, whole sign-off with ``--record`` in a clean clone; 2,533 hold-fix cells
+     - +44.4
+     - 0
+     - +2.2
+     - 3 (final netlist routed again: 1)
+     - 0
+     - as t11
+   * - x02 ECO 2 on t13, metal only (``runs/x02-eco2-overflow-flag.rst``)
+     - top
+     - GDS, whole sign-off in the working build on t13's databases
+     - -21.4 (open)
+     - 0
+     - +2.2
+     - not read
+     - 0
+     - as t11

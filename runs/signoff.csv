@@ -5,37 +5,37 @@ sgu_partition,bench_gather_latency_cycles,8
 sgu_partition,bench_return_select_wait_cycles,6
 sgu_partition,bench_same_bin_cycles_per_update,1
 sgu_partition,bench_scatter_add_cycles_per_vector,2
-sgu_partition,cell_area_um2,3348.37
+sgu_partition,cell_area_um2,3425.25
 sgu_partition,core_area_um2,11035.5
 sgu_partition,die_area_um2,11508.3
 sgu_partition,excepted_endpoints,0
 sgu_partition,exceptions,2
-sgu_partition,hold_slack_ns,0.00609
+sgu_partition,hold_slack_ns,0.001259
 sgu_partition,period_ns,0.943
-sgu_partition,power_mw,40.2533
-sgu_partition,setup_slack_ns,0.034821
+sgu_partition,power_mw,40.3712
+sgu_partition,setup_slack_ns,0.030342
 sgu_partition,synth_cells,16498
-sgu_partition,timed_endpoints,19174
-sgu_partition,wire_length_um,186540
+sgu_partition,timed_endpoints,19294
+sgu_partition,wire_length_um,188196
 sgu_top,bench_cycles,2112
 sgu_top,bench_gather_cycles_per_vector,1
 sgu_top,bench_gather_latency_cycles,8
 sgu_top,bench_return_select_wait_cycles,6
 sgu_top,bench_same_bin_cycles_per_update,1
 sgu_top,bench_scatter_add_cycles_per_vector,2
-sgu_top,cell_area_um2,10045.2
+sgu_top,cell_area_um2,10212.1
 sgu_top,core_area_um2,38805.5
 sgu_top,die_area_um2,86507.2
 sgu_top,excepted_endpoints,3504
 sgu_top,exceptions,12
-sgu_top,hold_slack_ns,0.002723
+sgu_top,hold_slack_ns,0.002193
 sgu_top,max_delays_ns,10.943
 sgu_top,period_ns,0.943
-sgu_top,power_mw,220.073
-sgu_top,setup_slack_ns,0.067337
-sgu_top,synth_cells,47364
-sgu_top,timed_endpoints,61028
-sgu_top,wire_length_um,871665
+sgu_top,power_mw,220.595
+sgu_top,setup_slack_ns,0.044364
+sgu_top,synth_cells,47200
+sgu_top,timed_endpoints,61452
+sgu_top,wire_length_um,889388
 sgu_top_eco1,bench_cycles,2112
 sgu_top_eco1,bench_gather_cycles_per_vector,1
 sgu_top_eco1,bench_gather_latency_cycles,8

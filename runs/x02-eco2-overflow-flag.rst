@@ -35,7 +35,48 @@ eight-row table; STATUS bit 1 reads the flag and no other index does; ID reads r
 Spares used
 -----------
 
-ECO2_SPARES_TABLE
+Thirteen spare cells of the base top (t13), each found by name and place, nearest to the nets
+that it joins; no other cell changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Use
+     - Distance to its inputs and loads
+   * - ``spare_089_SDFHx1_0``
+     - ``overflow_seen``
+     - 1.8 um
+   * - ``spare_089_SDFHx1_1``
+     - ``overflow_flag``
+     - 2.6 um
+   * - ``spare_072_INVx2_0``
+     - no-clear term
+     - 8.7 um
+   * - ``spare_089_AOI22x1_0``, ``spare_096_AOI22x1_0``, ``spare_088_AOI22x1_0``
+     - pass terms of counters 0 and 1, 2 and 3, 4 and 5
+     - 11.5, 13.2, 18.0 um
+   * - ``spare_061_NAND2x2_0``
+     - pass term of counter 6
+     - 15.6 um
+   * - ``spare_089_NAND2x2_0``, ``spare_080_NAND2x2_0``
+     - joins of the pass terms
+     - 5.1, 9.2 um
+   * - ``spare_072_AO22x2_0``
+     - ``overflow_seen`` next state
+     - 8.0 um
+   * - ``spare_080_AOI22x1_0``
+     - ``overflow_flag`` next state
+     - 3.4 um
+   * - ``spare_089_NOR2x2_0``
+     - STATUS flag select (index 2 and read enable)
+     - 3.1 um
+   * - ``spare_071_AO22x2_0``
+     - ``read_snapshot[1]`` next state
+     - 9.9 um
+
+Revision bits 0 and 1 move from their ties to ``revision_partner_0`` and
+``revision_partner_1``.
 
 Placement trial
 ---------------
@@ -55,17 +96,71 @@ special nets with their shapes as special wiring; the router then routes the cha
 on M2 to M4, and ``splice`` copies their wiring into the patched DEF and checks that every other
 statement is unchanged. Two old tie nets keep one pin each and lose their wiring.
 
-ECO2_ROUTE_TABLE
+.. list-table::
+   :header-rows: 1
 
-The masks that such a fix cuts again are M1 to M4 and V1 to V3 (new V1 vias reach cell pins);
-V4 and M5 to M9 are held, and the sign-off ``frozen`` check compares them with the base.
+   * - Layer
+     - Wire of the 40 changed nets
+   * - M2
+     - 170.3 um
+   * - M3
+     - 277.7 um
+   * - M4
+     - 627.9 um
+   * - V1 / V2 / V3
+     - 405 / 444 / 332 vias
+
+The router reported 0 violations and 0 wiring faults; ``splice`` found every other statement of
+the DEF as in the patched DEF (65,207 nets held).
+
+Eleven of the changed nets are nets of the base that gain a load (the carries, enables and
+terms that the flag reads). They are routed anew, so their old wiring on M5 to M7 and the vias
+up to V6 go: the first sign-off of ECO 2 listed 12 such changes on V4 and M5, 9 on V5 and M6
+and 5 on V6 and M7. The masks that this fix cuts again are therefore M1 to M7 and V1 to V6;
+M8, M9 and the vias between them (power only) are held, and the sign-off ``frozen`` check
+compares them with the base. Holding M5 and up would need a route that keeps an existing net's
+wiring and adds only the new branch.
 
 Result
 ------
 
-ECO2_RESULT_TABLE
+``signoff run signoff/sgu_top_eco2.toml`` in the working build, on t13's databases (bit for bit
+those of the clean clone of ``ec142c2``), after the trace and frozen-layer fixes of commit
+``4ac91e6``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``frozen``: base layers, ports, pins, pin order, outline, clock tree, layers M8, M9, V7, V8
+     - pass; no cell added, removed, resized or moved
+   * - ``equiv`` (against the patched RTL's synthesis), ``rtl``
+     - pass
+   * - bench, coverage, mutants, gate-level simulation (ID reads 0x5347_5502)
+     - pass
+   * - LVS, routing, power, IR, clocks, crossings, electrical
+     - pass
+   * - slack
+     - setup at SS -21.4 ps (fails), ``u_address_gen.wrapped_lanes[4]`` to the D pin of
+       ``spare_089_SDFHx1_0`` (``overflow_seen``); hold +2.2 ps at FF, +6.4 ps at TT, +7.8 ps at SS
+
+The first sign-off of ECO 2 (commit ``f1bc778``) also failed its trace run, which read the
+base's trace with ID 0x5347_5501, and listed the M5 to M7 changes above; both were fixed in its
+configuration.
 
 What was not run or is weak
 ---------------------------
 
-ECO2_OPEN
+- Setup at SS: counter 6's carry arrives from the WRAPPED_LANES sum and passes three spare gates
+  (its pass term, a join, the next state of ``overflow_seen``) over 15.6, 9.2 and 8.0 um. The
+  placement trial on an earlier build read +136.4 ps, so the trial did not foresee it. The
+  interface specification allows one or two edges of latency; a spare flop on counter 6's pass
+  term would take the carry off the path. Not tried.
+- Held layers are only M8, M9 and their vias; a route that keeps a changed base net's wiring and
+  adds only the new branch would hold M5 and up.
+- Not run: ECO 2's own checks (flag bench on its netlist, scan shift through the spare flops in
+  use, four-state, global route of the patched netlist) and its views. The flag bench passed on
+  the patched RTL and failed on its four faulty copies; the gate-level simulation in sign-off
+  ran the main bench on the ECO's netlist.
+- ECO 2 is not in a clean ``make signoff`` run and has no ``--release`` run.
