@@ -205,6 +205,88 @@ specification) or the layout run that covers the case.
      - Sign-off's slack check and the ``setup_slack_ns`` goal (at least +40 ps) in
        ``signoff/sgu_top.toml``.
 
+Spare cells, revision and ECO 2
+===============================
+
+A review of the plan for spares, a metal-programmable revision and ECO 2, by one reviewer who
+had the requirements, the released design and the plan. Its findings are numbered S1 to S5
+within this section; each changed the plan. Rows P1 to P3 are the plan's own items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix in the plan
+     - Test or run that covers it
+   * - P1
+     - A functional fix after tape-out needs every mask, because neither level holds a spare cell.
+     - medium
+     - Islands of two scan flops and ten gates with a low tie at both levels, placed by query
+       after global placement within 20 um of every logic cell (specification, Spare cells).
+     - ``make spare-check``: connections, scan chains, distance and power of the spares on both
+       final layouts; the scan-shift simulation through every chain.
+   * - P2
+     - The revision is a constant that synthesis folds into the read multiplexer, so no metal
+       change can alter it.
+     - medium
+     - One tie cell a revision bit (``sgu_revision``), kept by synthesis and layout, with a tie
+       of the other polarity placed beside it.
+     - ``make spare-check`` finds each bit's tie by the read-multiplexer pin that it drives and
+       its partner; ECO 2 reads revision 0x02.
+   * - P3
+     - No fix has been shown to be possible with metal alone.
+     - medium
+     - ECO 2 (STATUS bit 1 as a sticky overflow flag, revision 0x02) on the spares, routed with
+       every other net held, with its own sign-off configuration and a ``[frozen]`` table.
+     - ECO 2's sign-off with ``frozen`` (``base_layers`` kept, no cell added, removed, resized or
+       moved) and its own targets; the flag bench on its RTL and netlist.
+   * - S1
+     - ECO 2 rerouted on the routed database as ECO 1 was: the router rips up neighbours and clock
+       trunks on M2 to M5, so no layer can be listed as held, and moved trunks shift clock
+       arrival on a base with a few ps of hold at FF.
+     - high
+     - Only the changed nets are routed, up to M4, with every other net held as special wiring
+       in a scratch session from the DEF, and their wiring spliced into the patched DEF.
+     - ECO 2's ``frozen`` check with ``base_layers`` and ``layers`` (M5 to M9 and V4 to V8); its
+       hold at FF, TT and SS.
+   * - S2
+     - Revision ties instantiated in RTL: the floorplan stage's dead-logic removal sweeps the
+       unloaded partner, and tie-fanout repair replaces each loaded tie with a new one of another
+       name, so the ECO finds neither.
+     - medium
+     - The ties and their nets are kept from both steps; partners are created with the spares;
+       each tie is found by the read-multiplexer pin that it drives.
+     - ``make spare-check`` (each bit has both polarities within 3 um); ECO 2's read of ID =
+       0x5347_5502 on the netlist.
+   * - S3
+     - The flag's set path through fixed, unsized spares at island pitch: ECO 1 saw an ``x1``
+       gate across one counter at 850 ps slew and -134.7 ps.
+     - high
+     - A trial maps ECO 2 on the spares at placement before the base is frozen; the flag may set
+       one edge late through a spare flop.
+     - The placement trial in ``runs/x02-eco2-overflow-flag.rst``; ECO 2's sign-off setup at SS
+       against its goal of +40 ps.
+   * - S4
+     - CTRL bit 0 = 0, a counter at 0xFFFF_FFFF, one more event: the carry is 1 while the gated
+       counter does not change. A clear at the edge of a saturating event: a set-wins flag ends
+       at 1 with every counter 0.
+     - medium
+     - Set only when a counter counts and its sum passes the top with no clear at that edge;
+       clear and ``rst_n`` win.
+     - Flag bench cases for both, and faulty copies that must fail (flag from the carry alone,
+       set winning over a clear).
+   * - S5
+     - Spares are created after global placement, unseen by the routability spreading; islands
+       next to the centre SRAM pair's corners sit where Release 1.4 already overflowed.
+     - medium
+     - Islands keep out of Release 1.4's overflowed gcells and the pin keep-outs and strips; the
+       figure is stated with its cause.
+     - The top's global route figure from the router and ``make global-route-check``, against
+       Release 1.4's 9 and 8.
+
 Results
 =======
 
@@ -302,6 +384,42 @@ Each row was run on the design as it stands. Bench runs are the sign-off command
        (t12); the ``req_valid`` path reads +107.6 ps in the flow's timing.
      - No change was aimed at the path; the new placement and repair took it off the critical
        list.
+   * - P1
+     - ``make spare-check`` on p10 and t13: 30 islands (330 cells, 1.62%) and 106 islands (1,166
+       cells, 1.92%), every logic cell within 19.5 and 30.3 um of an island in the final layouts
+       (limit 35 um), every spare input on its tie, spare flops in the scan chains (scan shift
+       passes through 10 and 61 chains); fails on the partition taken as a top.
+     - At the top the spare flops have leaves of their own (``runs/h02-spare-cells.rst``).
+   * - P2
+     - ``make spare-check`` on t13: eight ties found by their read-multiplexer pins, partners of
+       the other polarity 0.3 to 1.8 um away. ECO 2's gate-level simulation reads ID 0x5347_5502.
+     -
+   * - P3
+     - ECO 2's sign-off in the working build on t13: ``frozen`` passes with no cell added,
+       removed, resized or moved; ``equiv``, ``rtl``, bench, mutants, gate-level simulation, LVS,
+       power, IR and clocks pass; setup at SS fails by 21.4 ps.
+     - ECO 2 is not signed off (``runs/x02-eco2-overflow-flag.rst``).
+   * - S1
+     - ECO 2's ``frozen`` check passes with M8, M9 and their vias held; its hold is +2.2 ps at FF,
+       +6.4 ps at TT and +7.8 ps at SS. The clock tree is unchanged (``clock_tree`` kept).
+     - The eleven base nets that gain a load are routed anew, so M5 to M7 change too.
+   * - S2
+     - The ties survive synthesis and both floorplan repairs, and the layout finds them by their
+       read-multiplexer pins (flow log and ``make spare-check``); ECO 2 moved bits 0 and 1 to
+       their partners.
+     -
+   * - S3
+     - The placement trial read +136.4 ps on the worst new path; ECO 2's sign-off read -21.4 ps at
+       SS on counter 6's carry path.
+     - The trial did not foresee the miss; a second flag stage for counter 6 is not tried.
+   * - S4
+     - The flag bench's cases pass on the patched RTL, and its copies with the flag from the
+       carry alone and with a set winning over a clear fail (``make eco2-saturation-faults``).
+     -
+   * - S5
+     - Top global route 3 overflowed gcell edges, final netlist 1 (Release 1.4: 9 and 8); the
+       attempt with islands kept clear over their whole width gave 12.
+     - 0 stays the target.
 
 Surviving mutants
 =================

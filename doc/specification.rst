@@ -738,12 +738,15 @@ global placement, so the placer's routability spreading does not see them. At
 the top an island's anchor keeps 2 um clear of the gcells whose global route
 overflowed in Release 1.4 (run t12) and of the pin keep-outs and strips.
 
-Spare flops leave the clock net while the tree is built, because on the tree
-they had leaves of their own some 40 ps after the registers' mean, and each
-scan path into them needed hold cells. After the tree each is hung on the tree
-net, ahead of any clock gate, whose clock reaches it nearest the registers'
-mean arrival at FF, at a cost of 0.3 ps per um of distance. A spare flop that
-an ECO uses therefore keeps its scan path and needs no new clock sink. Spares
+In the partition, spare flops leave the clock net while the tree is built,
+because on the tree they had leaves of their own some 40 ps after the
+registers' mean, and each scan path into them needed hold cells. After the
+tree each is hung on the tree net, ahead of any clock gate, whose clock
+reaches it nearest the registers' mean arrival at FF, at a cost of 0.3 ps per
+um of distance. At the top the same rule loaded leaves that had little slew in
+hand, and their clock slew at TT passed 60 ps, so there the tree builder
+serves the spare flops as it serves the registers. Either way a spare flop
+that an ECO uses keeps its scan path and needs no new clock sink. Spares
 are named ``spare_NNN_CELL_K`` by island, with the island's tie
 ``spare_NNN_tie``, and an ECO finds them by that name and by place.
 

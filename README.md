@@ -6,80 +6,85 @@ built in ASAP7 for 1.06 GHz (943 ps) at the slow corner, as four hardened partit
 (`sgu_partition`, eight banks each) at the corners of a top (`sgu_top`) whose spine holds the
 request queue, address generation, slot arbitration, return assembly and the APB registers.
 
-![Top layout, routed (run t12): four partitions at the corners, the queue SRAMs as three slice pairs across the spine, and its logic](runs/sgu_top.png)
+![Top layout, routed (run t13): four partitions at the corners, the queue SRAMs as three slice pairs across the spine, and its logic with islands of spare cells](runs/sgu_top.png)
 
-**Status: Release 1.4 = commit `1e55abc`, a respin of the top with ECO 1 (saturating event
-counters, interface specification, Counters) in its RTL.** The top was implemented again from
-`rtl/sgu_csr.sv` with ECO 1 in it, and its hold-fix cells were cut at their causes: the hold
-ECO now holds each endpoint to the measured correlation of its timing with the sign-off's, in
-place of margins of 16 and 20 ps, and the request port's clock gate is fed one tree level
-higher, so that the 818 input registers clock ahead of the mean. Hold-fix cells fell from 6,821
-to 3,042. The partition is Release 1.2's, rebuilt bit for bit (its RTL did not change, and its
-synthesis reads only its own files). Run record: `runs/h01-top-respin.rst` (causes measured on
-Release 1.2's top, trials, result); release record: `runs/release-1.4.rst`. `make signoff
-SIGNOFF_FLAGS=--record` ran whole in a clean clone of commit `bfb50e9` with the specification
-lock beside it: SIGNOFF PASS at both levels and every own check passing (52 minutes on
-15 cores; an earlier whole run on `eee6d8f` gave the same databases); the release bars
-(`--release`) then passed at both levels on commit `1e55abc`, which adds only the record and
-documents. The figures below come from those runs (partition
-p05 rebuilt, top t12).
-
-Release 1.3 (Release 1.2's databases with ECO 1 as a layout ECO on the top) is rebuilt from its
-release commit `a865137` with `make signoff` and `make eco1-views SGU_PARTITION_VIEWS=layout`
-(`runs/release-1.3.rst`).
+**Status: Release 1.4 = commit `1e55abc` is the last release.** Release 1.5 (spare cells and a
+metal-programmable revision at both levels, and ECO 2 in metal alone on them) is not complete.
+Its base is built and signed off: `make signoff SIGNOFF_FLAGS=--record` in a clean clone of
+commit `ec142c2`, with the specification lock beside it, gave SIGNOFF PASS for the partition
+(p10) and the base top (t13); the figures below come from that run (`runs/h02-spare-cells.rst`).
+The run was stopped in its own checks, before ECO 2's steps, so it has no summary line. ECO 2's
+layout is built and its sign-off in the working build passes every check but setup at SS
+(-21.4 ps on counter 6's carry into the flag's first register, `runs/x02-eco2-overflow-flag.rst`).
+No `--release` run was made for Release 1.5. Release 1.4 is rebuilt from its commit `1e55abc`
+with `make signoff`.
 
 ## Targets and results
 
 Sign-off figures come from the whole sign-off of each level with `--record` in the clean clone
-of `bfb50e9`; own checks ("clean build") from the same `make signoff` run.
+of `ec142c2`; own checks ("clean build") from the same checkout's databases, which are bit for
+bit those of the working build in which the own checks were run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock 943 ps, setup at SS | slack at least 0 | partition +34.8 ps; top +67.3 ps | p05; t12 |
-| Hold at FF, TT and SS | slack at least 0 | partition +6.1 ps; top +2.7 ps at FF, +7.8 ps at TT, +6.5 ps at SS | p05; t12 |
-| Flat timing across the hierarchy, both modes | slack at least 0 | top setup +39.4 ps at SS, hold +6.1 ps at FF; partition setup +34.3 ps, hold +5.9 ps (own script) | clean build |
-| Scan shift mode, 10 ns | slack at least 0 | setup partition +2.75 ns, top +4.60 ns | p05; t12 |
+| Core clock 943 ps, setup at SS | slack at least 0 | partition +30.3 ps; top +44.4 ps | p10; t13 |
+| Hold at FF, TT and SS | slack at least 0 | partition +1.3 ps at FF, +1.4 ps at TT, +4.2 ps at SS; top +2.2 ps at FF, +8.0 ps at TT, +8.4 ps at SS | p10; t13 |
+| Flat timing across the hierarchy, both modes | slack at least 0 | top setup +28.4 ps at SS, hold -2.4 ps at SS (open); partition passes (own script) | clean build |
+| Scan shift mode, 10 ns | slack at least 0 | setup partition +2.75 ns, top +4.58 ns | p10; t13 |
 | Gather throughput | at most 1.0 cycles a vector | 1.0 | bench |
 | Scatter-add throughput | at most 2.0 cycles a vector | 2.0 | bench |
 | Updates to one bin | at most 1.0 cycles an update | 1.0, also at depths 4 and 12 | bench, `make depth` |
 | Gather latency from the queue head | at most 12 cycles | 8 (12 from the handshake) | bench |
-| Static IR drop at 1.0 times power-virus power | partition 0.4%, top 2.0% | partition 0.19% VDD, 0.17% VSS; top 1.013% VDD, 1.037% VSS | p05; t12 |
-| Same at 1.25 times, both levels added | at most 3% | 1.25 x (1.037 + 0.189) = 1.53% (VSS) | p05 and t12 |
+| Static IR drop at 1.0 times power-virus power | partition 0.4%, top 2.0% | partition 0.179% VDD, 0.166% VSS; top 1.016% VDD, 1.040% VSS | p10; t13 |
+| Same at 1.25 times, both levels added | at most 3% | 1.25 x (1.040 + 0.179) = 1.52% | p10 and t13 |
 | IR hot spots (specification, Power grid and IR) | none | none at either level (own script) | clean build |
-| Global route overflow | none | partition 0; top 9 gcell edges, each one or two tracks over (open, see below) | p05; t12 |
-| SLVT share of cells | at most 32% | 4.7% | clean build hierarchy totals |
-| Partition utilization | 56% | 56.1% | p05 |
+| Global route overflow | none | partition 0; top 3 gcell edges (final netlist routed again: 1) (open) | p10; t13 |
+| SLVT share of cells | at most 32% | 3.2% | clean build hierarchy totals |
+| Partition utilization | 56% | 56.8% with spares, 56.3% without | p10 |
 | Channels between partitions | at most 10 um | 9.94 um | floorplan holder |
-| Port registers against the mean clock arrival | within 47 ps | partition 20.4 ps, top 29.4 ps at SS (own script) | clean build |
-| Standard cells | about 113,000 | 113,236 logic cells of every level (sign-off's all_levels_cells); 142,420 placed with the tree, buffers and taps (4 x 20,111 + 61,976) | t12; clean build |
+| Port registers against the mean clock arrival | within 47 ps | top 23.0 ps at SS (own script); sign-off 15.3 ps (partition), 16.3 ps (top) | clean build; p10; t13 |
+| Standard cells | about 113,000 | 113,068 logic cells of every level (sign-off's all_levels_cells); 145,449 placed with spares, the tree, buffers and taps (4 x 20,628 + 62,937) | t13; clean build |
 | SRAM macros | 38 | 38 | clean build hierarchy totals |
-| Power at the power-virus workload (TT) | estimate only | partition 40.3 mW; whole unit 220.1 mW | p05; t12 |
-| Die | fixed at RTL freeze | 284.04 x 304.56 um (86,507 um2, the limits' goal); partition 137.052 x 83.97 um (11,508 um2) | t12; p05 |
+| Power at the power-virus workload (TT) | estimate only | partition 40.4 mW; whole unit 220.6 mW | p10; t13 |
+| Die | fixed at RTL freeze | 284.04 x 304.56 um (86,507 um2, the limits' goal); partition 137.052 x 83.97 um (11,508 um2) | t13; p10 |
 
-## Release 1.4 against its targets
+## Release 1.5 base against its targets
 
-Release 1.2's top (its layout is also Release 1.3's start) against the respin, both from clean
-builds. The setup target stands as a goal in `signoff/sgu_top.toml`; the hold-fix count is the
-project's own check in `make signoff` (`make hold-fix-count`).
-
-| Target | Bound | Release 1.2 | Release 1.4 |
+| Target | Bound | Release 1.4 | Release 1.5 base |
 |---|---|---|---|
-| Hold-fix cells at the top | at most half of 6,821 (3,410) | 6,821 (3,119 after the tree, 3,702 ECO) | 3,042 (2,676 after the tree, 366 ECO) |
-| Setup at SS, top, sign-off | at least +40 ps | +21.6 ps | +67.3 ps |
-| Flat timing setup | not below +26.3 ps | +26.3 ps (Release 1.3) | +39.4 ps |
-| Hold at FF, TT, SS, sign-off and flat, both modes | at least 0 | +13.6 FF | +2.7 ps at FF, +7.8 ps at TT, +6.5 ps at SS; flat +6.1 ps |
-| Power at the power virus, TT | not above 220.6 mW | 220.6 mW | 220.1 mW |
-| Top's placed cells (fill and taps aside) | lower by at least the 3,779 hold-fix cells removed | 65,869 | 61,976 (3,893 fewer) |
-| SLVT share | at most 32% | 3.7% | 4.7% |
-| IR drop, top, and hot spots | within 2.0%, none | 1.04%, none | 1.013% VDD, 1.037% VSS; none at either level (own script) |
-| Global route overflow (the router's final congestion report) | 0 gcell edges | 0 | 9 (open) |
-| Detailed route, DRC, LVS | 0 violations, pass | 0, pass | 0, pass, pass |
-| Port-register skew | within 47 ps | 20.0 ps | 29.4 ps |
+| Spare cells | about 1 to 2% of each level's standard-cell area, within a stated distance of every logic cell | none | partition 30 islands, 330 cells, 1.62%; top 106 islands, 1,166 cells, 1.92%; logic cells within 20 um after placement, 19.5 / 30.3 um at most in the final layouts (limit 35 um) |
+| Revision in tie cells, partner of the other polarity beside each | 8 bits | constant | 8 ties, partners 0.3 to 1.8 um away (`make spare-check`) |
+| Setup at SS, sign-off | top at least +40 ps; partition at least +25 ps | +67.3 ps; +34.8 ps | +44.4 ps; +30.3 ps |
+| Flat timing | setup not below +26.3 ps, hold at least 0 | +39.4 ps, +6.1 ps | +28.4 ps, -2.4 ps at SS (open) |
+| Hold at FF, TT, SS, sign-off | at least 0 | +2.7 ps at FF | top +2.2 ps at FF; partition +1.3 ps at FF |
+| Hold-fix cells at the top | at most 3,410 | 3,042 | 2,533 |
+| Power at the power virus, TT | at most 222.0 mW | 220.1 mW | 220.6 mW (spares 0.35 mW at the top, 0.10 mW a partition, leakage 1.9 and 0.5 uW) |
+| SLVT share | within 32% | 4.7% | 3.2% |
+| IR drop and hot spots | 2.0% and 0.4%, none | 1.037%, none | 1.040%, 0.179%, none |
+| Global route overflow | partition 0; top not above 9, 0 the target | 0; 9 (final netlist 8) | 0; 3 (final netlist 1) |
+| Detailed route, DRC, LVS | 0, pass | 0, pass | 0, pass, pass |
+| Port-register skew | within 47 ps | 29.4 ps | 23.0 ps |
 
 ## Closed and open
 
 Closed:
 
+- Release 1.5's base: islands of spare cells at both levels, placed by query after global
+  placement to the plan in the specification's floorplan section, spare scan flops in the scan
+  chains and on the clock tree, and the revision in tie cells (ID bits 7:0, a change after the
+  freeze in `runs/rtl-freeze.rst`) with partners of the other polarity; both levels implemented
+  again and signed off (p10, t13) in a clean clone; `make spare-check` checks the spares and
+  revision ties on both final layouts and fails on a bad input (`runs/h02-spare-cells.rst`).
+- The flow's timing correlation with sign-off measured again on t13: every hold ECO margin stays
+  at or above both measurements, so the margins are unchanged (`runs/h02-spare-cells.rst`).
+- The partition's scan inputs get one more cell of delay once its layout is routed: its first
+  sign-off with spares (p06) failed hold at TT by 0.15 ps on a scan input.
+- ECO 2's function, bench and faults as patches on a copy (`eco/`), run in CI; its layout script
+  maps the flag on 13 spares by query and moves the revision to 0x02; its metal-only route
+  routes the 40 changed nets alone with every other net held and spliced back unchanged. Its
+  sign-off in the working build passes `frozen` (base layers, ports, pins, pin order, outline,
+  clock tree; no cell added, removed, resized or moved), `equiv` and `rtl` against the patched
+  RTL, bench, gate-level simulation, LVS, power and IR.
 - Release 1.4: ECO 1 in the RTL (`rtl/sgu_csr.sv`, a change after the freeze listed in
   `runs/rtl-freeze.rst`), the locked main bench whose model saturates, the saturation bench on
   the RTL and on the top's final netlist (`make saturation`, which fails on counters that wrap),
@@ -125,14 +130,22 @@ Closed:
 
 Open:
 
-- The top's global route ends with 9 overflowed gcell edges (the router's final congestion
-  report; Release 1.2: 0). The new netlist placed differently and the first route left 18. Three
-  attempts at the causes read from the congestion report: the double-spaced rule on the clock
-  tree's upper levels (22 to 12 edges, then 9 with the rule on the root nets only, the layout of
-  this release), and a keep-out under the SRAM corners (16, taken back). A trial with no rule on
-  any clock net left 7. What is left stands one or two tracks over on M4 and M2 in the gcells
-  under the corners of the centre SRAM pair's pin edges; the router leaves them since each still
-  has free tracks, and the detailed route ends with 0 violations.
+- Release 1.5 is not recorded: the clean `make signoff` of `ec142c2` was stopped before ECO 2's
+  steps, no `--release` run was made, and ECO 2 is not signed off.
+- ECO 2 misses setup at SS by 21.4 ps: counter 6's carry (the WRAPPED_LANES sum) reaches the
+  flag's first register through three spare gates. A placement trial on an earlier build of the
+  base read +136 ps. The interface specification allows the flag one or two edges of latency; a
+  register on counter 6's pass term would take the carry off that path (not tried).
+- ECO 2 routes the base nets that gain a load anew, so M5 to M7 and V4 to V6 change with M1 to
+  M4; only M8, M9 and the vias between them are held. Holding M5 and up needs a route that keeps
+  an existing net's wiring and adds the new branch.
+- Flat timing at the top misses hold by 2.4 ps at SS, from `scan_in[54]` into its chain's first
+  flop (sign-off's own hold on the top passes at every corner).
+- The top's global route ends with 3 overflowed gcell edges (final netlist: 1), 0 the target. One
+  further attempt at the cause shown by the congestion report (islands of two rows kept 3 um clear
+  of Release 1.4's overflowed gcells over their whole width) gave 12 and was not adopted.
+- The top's hold-fix count swings by about 2,000 cells between near-identical runs (2,525 to
+  4,572 in this release's trials); t13 has 2,533.
 - WRAPPED_LANES bits 1 and 2 may rest on random cycles in the sign-off's `rtl` check, as in
   Release 1.3 (this run: 2 of 43,970 compare points, bits 1 and 2 of WRAPPED_LANES, rest on 20,000 random cycles; `equiv` proves them).
 - The main bench cannot reach a saturated counter (2^32 events); saturation is tested by the
@@ -148,14 +161,19 @@ Open:
 
 Known weaknesses:
 
-- The hold ECO's margins rest on the correlation measured on Release 1.2's top. The flow's own
-  extraction gives nets 10 to 17% more capacitance than the sign-off's, so a margin measured on
-  one layout may not carry over to another; the sign-off's hold on this layout (+2.7 ps at FF, +7.8 ps at TT, +6.5 ps at SS)
-  is the check.
-- The repair after the tree still inserts 2,676 hold buffers, 834 of them on request port
-  inputs: an input budget's reference register and the capture register share some 225 ps of
+- The hold ECO's margins rest on the correlation measured on Release 1.2's top and on t13 (the
+  larger of the two for each class). The flow's own extraction gives nets 10 to 17% more
+  capacitance than the sign-off's, so a margin measured on one layout may not carry over to
+  another; the sign-off's hold on this layout (+2.2 ps at FF, +8.0 ps at TT, +8.4 ps at SS) is
+  the check.
+- The repair after the tree still inserts 2,513 hold buffers, 1,664 of them on request port
+  inputs: an input budget's reference register and the capture register share much of the
   tree, on which the timer gives no common-path credit. Clocking the input registers further
-  ahead moves the cells into the next stage (about 400 of its endpoints below 0 at 20 ps).
+  ahead moves the cells into the next stage (run h02: 2,554 cells on the paths into the address
+  generator at 24 ps ahead).
+- At the top the tree builder gives the spare flops leaves of their own, so their clock is not
+  held to the registers' mean; hung on existing leaves after the tree, they broke the clock slew
+  limit at TT.
 - The input registers are clocked ahead through one extra buffer on the request port's clock
   gate; the tree's levels are 40 to 60 ps apart at SS, so the advance is coarse.
 - The partition's SRAM clocks run ahead of its registers by less than the planned 60 ps; no SRAM
@@ -181,16 +199,20 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off command's source, bench and mutant checks at both levels, the counter
-saturation bench on the RTL (and on counters that wrap, where it must fail), the bench at bank
+It runs the sign-off command's source, bench and mutant checks at both levels and on ECO 2's
+patched copy, the counter saturation bench on the RTL (and on counters that wrap, where it must
+fail), ECO 2's flag bench on its patched RTL and on four faulty copies that must fail, the bench at bank
 queue depths 4 and 12, the partition flow through global placement with its flow checks, the
 equivalence proof of that netlist, the early constraint check of both levels and the floorplan and
 scan holder. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | both levels from the checkout to GDS, the sign-off command at each level, and every own check |
+| `make signoff` | both levels from the checkout to GDS, ECO 2, the sign-off command at each level and for ECO 2, and every own check |
 | `make saturation SGU_PARTITION_VIEWS=layout` | the counter saturation bench on the RTL and on the top's final netlist, and on counters that wrap, where it must fail |
+| `make spare-check SGU_PARTITION_VIEWS=layout` | the spares and revision ties of both final layouts, their distance from the logic and their power |
+| `make eco2-sgu_top SGU_PARTITION_VIEWS=layout` | ECO 2 on the base top: patched copy, its synthesis, the layout on the spares, the metal-only route, GDS and netlist |
+| `make eco2-checks`, `make eco2-views` | ECO 2's flag bench on its netlist, scan shift, four-state and global route checks; its hand-off views |
 | `make hold-fix-count SGU_PARTITION_VIEWS=layout` | the top's hold-fix cells by class of path, against half of Release 1.2's count |
 | `make model` | the two protocol models (outside CI; needs the Debian package `rumur`) |
 | `make depth` | the throughput run at `BANK_QUEUE_DEPTH` 4 and 12 |
