@@ -395,9 +395,9 @@ Each row was run on the design as it stands. Bench runs are the sign-off command
        the other polarity 0.3 to 1.8 um away. ECO 2's gate-level simulation reads ID 0x5347_5502.
      -
    * - P3
-     - ECO 2's sign-off in the working build on t13: ``frozen`` passes with no cell added,
-       removed, resized or moved; ``equiv``, ``rtl``, bench, mutants, gate-level simulation, LVS,
-       power, IR and clocks pass; setup at SS fails by 21.4 ps.
+     - ECO 2's sign-off in the working build on t13: ``frozen`` passes with no cell removed,
+       resized or moved, but counts 2 cells added; ``equiv``, ``rtl``, bench, mutants,
+       gate-level simulation, LVS, DRC, power, IR and clocks pass; setup at SS fails by 21.4 ps.
      - ECO 2 is not signed off (``runs/x02-eco2-overflow-flag.rst``).
    * - S1
      - ECO 2's ``frozen`` check passes with M8, M9 and their vias held; its hold is +2.2 ps at FF,

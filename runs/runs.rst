@@ -354,6 +354,6 @@ first column gives the lines it comes from. Area is the die.
      - -21.4 (open)
      - 0
      - +2.2
-     - not read
+     - 1 (patched netlist routed again)
      - 0
      - as t11

@@ -134,16 +134,28 @@ those of the clean clone of ``ec142c2``), after the trace and frozen-layer fixes
    * - Check
      - Result
    * - ``frozen``: base layers, ports, pins, pin order, outline, clock tree, layers M8, M9, V7, V8
-     - pass; no cell added, removed, resized or moved
+     - pass; no cell removed, resized or moved (cells added: see goals)
    * - ``equiv`` (against the patched RTL's synthesis), ``rtl``
      - pass
    * - bench, coverage, mutants, gate-level simulation (ID reads 0x5347_5502)
      - pass
    * - LVS, routing, power, IR, clocks, crossings, electrical
      - pass
+   * - DRC (180 of 899 windows)
+     - pass
    * - slack
      - setup at SS -21.4 ps (fails), ``u_address_gen.wrapped_lanes[4]`` to the D pin of
        ``spare_089_SDFHx1_0`` (``overflow_seen``); hold +2.2 ps at FF, +6.4 ps at TT, +7.8 ps at SS
+   * - goals
+     - ``cells_added`` 2 (fails, goal 0) although ``base_layers`` found 0 changes and the
+       netlists hold the same instances; the two revision partners, the only base cells with no
+       connected pin, are the likely count (not confirmed); setup goal fails as above
+   * - levels, record
+     - fail: in the working build the partition had been rebuilt (bit for bit) after its own
+       sign-off, so no run of its own had judged its GDS, and the record has no ECO 2 row; with
+       the partition's power left out the power figure read 59.1 mW
+
+Verdict: SIGNOFF FAIL (27 passed; failed: slack, levels, goals, record).
 
 The first sign-off of ECO 2 (commit ``f1bc778``) also failed its trace run, which read the
 base's trace with ID 0x5347_5501, and listed the M5 to M7 changes above; both were fixed in its
@@ -159,8 +171,9 @@ What was not run or is weak
   term would take the carry off the path. Not tried.
 - Held layers are only M8, M9 and their vias; a route that keeps a changed base net's wiring and
   adds only the new branch would hold M5 and up.
-- Not run: ECO 2's own checks (flag bench on its netlist, scan shift through the spare flops in
-  use, four-state, global route of the patched netlist) and its views. The flag bench passed on
-  the patched RTL and failed on its four faulty copies; the gate-level simulation in sign-off
-  ran the main bench on the ECO's netlist.
+- ECO 2's own checks ran in the working build (``make eco2-checks``): the flag bench passes on
+  the ECO's final netlist with the partition's, scan shift passes through all 61 chains (the two
+  spare flops in use keep their scan pins), the four-state reset check passes, and the patched
+  netlist's global route ends with 1 overflowed gcell edge. The flag bench passes on the patched
+  RTL and fails on its four faulty copies. ECO 2's hand-off views were not built.
 - ECO 2 is not in a clean ``make signoff`` run and has no ``--release`` run.

@@ -83,8 +83,9 @@ Closed:
   maps the flag on 13 spares by query and moves the revision to 0x02; its metal-only route
   routes the 40 changed nets alone with every other net held and spliced back unchanged. Its
   sign-off in the working build passes `frozen` (base layers, ports, pins, pin order, outline,
-  clock tree; no cell added, removed, resized or moved), `equiv` and `rtl` against the patched
-  RTL, bench, gate-level simulation, LVS, power and IR.
+  clock tree, and M8, M9 and their vias held; no cell removed, resized or moved), `equiv` and
+  `rtl` against the patched RTL, bench, mutants, gate-level simulation, LVS, DRC, power, IR and
+  clocks; its own checks (flag bench on its netlist, scan shift, four-state) pass.
 - Release 1.4: ECO 1 in the RTL (`rtl/sgu_csr.sv`, a change after the freeze listed in
   `runs/rtl-freeze.rst`), the locked main bench whose model saturates, the saturation bench on
   the RTL and on the top's final netlist (`make saturation`, which fails on counters that wrap),
@@ -132,6 +133,8 @@ Open:
 
 - Release 1.5 is not recorded: the clean `make signoff` of `ec142c2` was stopped before ECO 2's
   steps, no `--release` run was made, and ECO 2 is not signed off.
+- ECO 2's sign-off also counts 2 cells added (goal 0) where `base_layers` finds none; the two
+  revision partners, which had no connected pin in the base, are the likely count.
 - ECO 2 misses setup at SS by 21.4 ps: counter 6's carry (the WRAPPED_LANES sum) reaches the
   flag's first register through three spare gates. A placement trial on an earlier build of the
   base read +136 ps. The interface specification allows the flag one or two edges of latency; a
