@@ -161,10 +161,12 @@ Result
 
 ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of ``ec142c2`` with the specification
 lock beside it: SIGNOFF PASS for the partition (28 checks) and the base top (29 checks), then
-the IR hot spots, hand-off views with their read-back, scan shift, the four-state reset check and
-port-register skew passed, and flat timing failed at the top (below). The run was stopped
-before its last steps. Its databases equal the working build's bit for bit, where the other own
-checks ran.
+the IR hot spots, hand-off views with their read-back, scan shift, the four-state reset check,
+port-register skew, the own checks' bad inputs, cells, macros and SLVT share, both floorplan
+checks, the depth runs, the hold-fix count, the global route of the final top, counter
+saturation and the spare check passed, and flat timing failed at the top (below). The run was
+stopped by hand during ECO 2's layout step. Its databases equal the working build's bit for
+bit.
 
 .. list-table::
    :header-rows: 1

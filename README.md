@@ -13,7 +13,9 @@ metal-programmable revision at both levels, and ECO 2 in metal alone on them) is
 Its base is built and signed off: `make signoff SIGNOFF_FLAGS=--record` in a clean clone of
 commit `ec142c2`, with the specification lock beside it, gave SIGNOFF PASS for the partition
 (p10) and the base top (t13); the figures below come from that run (`runs/h02-spare-cells.rst`).
-The run was stopped in its own checks, before ECO 2's steps, so it has no summary line. ECO 2's
+Every own check of the base in it passed but flat timing at the top (hold -2.4 ps at SS). The
+run was stopped by hand during ECO 2's layout step, which had begun by building the base top
+again (the rule found it out of date; the cause was not found), so it has no summary line. ECO 2's
 layout is built and its sign-off in the working build passes every check but setup at SS
 (-21.4 ps on counter 6's carry into the flag's first register, `runs/x02-eco2-overflow-flag.rst`).
 No `--release` run was made for Release 1.5. Release 1.4 is rebuilt from its commit `1e55abc`
@@ -131,8 +133,9 @@ Closed:
 
 Open:
 
-- Release 1.5 is not recorded: the clean `make signoff` of `ec142c2` was stopped before ECO 2's
-  steps, no `--release` run was made, and ECO 2 is not signed off.
+- Release 1.5 is not recorded: the clean `make signoff` of `ec142c2` was stopped during ECO 2's
+  layout step, no `--release` run was made, and ECO 2 is not signed off. That step began by
+  building the base top again, which a whole run should not need.
 - ECO 2's sign-off also counts 2 cells added (goal 0) where `base_layers` finds none; the two
   revision partners, which had no connected pin in the base, are the likely count.
 - ECO 2 misses setup at SS by 21.4 ps: counter 6's carry (the WRAPPED_LANES sum) reaches the
