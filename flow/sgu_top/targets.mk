@@ -49,8 +49,11 @@ sgu_top_ORFS += PARTITION_LEF=$(sgu_top_PARTITION_LEF) \
 # The synthesized database keeps the partition's master, pins and supply straps included, so a
 # change to the views must redo synthesis, also where the new files are older than the netlist.
 # All three views are prerequisites: the layout flow reads the fast one too, and without it an
-# incremental build kept a fast view of the partition's previous layout.
-sgu_top_VIEWS_STAMP := $(call stamp,sgu_top-views,$(sgu_top_PARTITION_LEF) $(sgu_top_PARTITION_SLOW_LIB) $(sgu_top_PARTITION_FAST_LIB))
+# incremental build kept a fast view of the partition's previous layout. Each kind of view has a
+# stamp of its own: with one stamp, a make run on the placeholder (the steps of make signoff that
+# run own checks without SGU_PARTITION_VIEWS=layout) wrote it anew, and the next run on the
+# layout views then synthesized and laid out the top again.
+sgu_top_VIEWS_STAMP := $(call stamp,sgu_top-views-$(SGU_PARTITION_VIEWS),$(sgu_top_PARTITION_LEF) $(sgu_top_PARTITION_SLOW_LIB) $(sgu_top_PARTITION_FAST_LIB))
 $(sgu_top_WORK)/synth/sgu_top.v: $(sgu_top_PARTITION_LEF) $(sgu_top_PARTITION_SLOW_LIB) $(sgu_top_PARTITION_FAST_LIB) \
     $(sgu_top_VIEWS_STAMP)
 
