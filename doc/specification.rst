@@ -754,8 +754,10 @@ The revision bits of the ID register are driven by tie cells of their own
 (``sgu_revision``). The layout finds each one as the only tie cell in the
 fan-in of its read-snapshot register, keeps it and its net from the floorplan
 stage's dead-logic removal and tie-fanout repair, and places a tie of the
-other polarity beside it (``revision_partner_B``) with its output open. A
-change of revision moves the read multiplexer's input to the partner.
+other polarity beside it (``revision_partner_B``), whose output drives a net
+of its own with no load (``revision_partner_B_out``), so that the partner is a
+cell of the netlist from the start. A change of revision moves the read
+multiplexer's input to the partner's net.
 
 Power grid and IR
 =================

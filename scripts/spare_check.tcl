@@ -154,7 +154,7 @@ if {[llength $far]} {
 
 # REVISION TIES
 # Each revision bit's tie, found by the read-multiplexer pin that it drives, has a tie of the
-# other polarity beside it with its output open.
+# other polarity beside it whose output drives a net with no load.
 if {$::env(REVISION_TIES)} {
   source $::env(PROJECT_FLOW)/common/revision_ties.tcl
   dict for {bit entry} [revision_ties $block] {
@@ -174,8 +174,12 @@ if {$::env(REVISION_TIES)} {
       fail [format "revision bit %d: partner %.2f um from the tie" $bit $distance]
     }
     foreach iterm [$partner getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        fail "revision bit $bit: partner output is connected"
+      if {![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        fail "revision bit $bit: partner output has no net"
+      } elseif {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 0} {
+        fail "revision bit $bit: partner output net [$net getName] has a load"
       }
     }
     puts [format "revision bit %d: %s (%s) drives %s/%s, partner %s %.2f um away" $bit [$tie getName] \

@@ -245,8 +245,10 @@ foreach island $islands {
 }
 
 # REVISION PARTNERS
-# Beside each revision tie stands a tie of the other polarity with its output open, so that a
-# change of revision moves only the read multiplexer's input.
+# Beside each revision tie stands a tie of the other polarity, so that a change of revision
+# moves only the read multiplexer's input. Its output drives a net of its own with no load
+# (revision_partner_BIT_out), so that the partner is part of the netlist from the start and an
+# ECO only adds a load to that net.
 if {[info exists ::env(REVISION_TIES)] && $::env(REVISION_TIES)} {
   source $::env(PROJECT_FLOW)/common/revision_ties.tcl
   dict for {bit entry} [revision_ties $block] {
@@ -255,6 +257,13 @@ if {[info exists ::env(REVISION_TIES)] && $::env(REVISION_TIES)} {
     lassign [$tie getLocation] tie_x tie_y
     $partner setLocation [expr {$tie_x + [[$tie getMaster] getWidth]}] $tie_y
     $partner setPlacementStatus PLACED
+    set output [lindex [lmap iterm [$partner getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set iterm
+    }] 0]
+    set net [odb::dbNet_create $block revision_partner_${bit}_out]
+    $output connect $net
+    $net setDoNotTouch 1
     $partner setDoNotTouch 1
     utl::info FLW 1214 "revision bit $bit: [$tie getName] ([[$tie getMaster] getName]) with revision_partner_$bit ([[$partner getMaster] getName])"
   }
