@@ -105,5 +105,5 @@ export HOLD_SLACK_MARGIN = 6
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
-export POST_DETAIL_ROUTE_TCL = $(LEVEL_FLOW)/detail_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_FLOW)/common/scan_in_delay.tcl
 export SCAN_IN_DELAY_CELL = BUFx2_ASAP7_75t_R

@@ -160,4 +160,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # detailed router routes around them.
 export PRE_DETAIL_ROUTE_TCL = $(LEVEL_FLOW)/sram_edges.tcl
 export EDGE_STRAP_REACH = 2.7
+
+# One delay cell on each scan input after the detailed route (scan_in_delay.tcl), as in the
+# partition
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_FLOW)/common/scan_in_delay.tcl
+export SCAN_IN_DELAY_CELL = BUFx2_ASAP7_75t_R
 export SRAM_EDGE_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
