@@ -77,11 +77,13 @@ eco2-saturation-fault-$(1): $(ECO2_WORK)/designs/sgu_top.json
 endef
 
 # The flag held at 0, the flag kept over a clear, the flag set by a carry with counting disabled,
-# and a set that wins over a clear at the same edge
+# a set that wins over a clear at the same edge (both in the term that every group register
+# reads), and the wrapped-lane counter's carry left out of its register
 $(eval $(call eco2_fault,flag-low,s/overflow_flag <= rst_n .*;/overflow_flag <= 1'b0;/,expected overflow flag 1))
 $(eval $(call eco2_fault,flag-kept,s/overflow_flag <= rst_n & !clear_counters & /overflow_flag <= rst_n \& /,STATUS after a clear: read 00000002))
-$(eval $(call eco2_fault,carry-alone,s/counter_enable & (|carry)/(|carry)/,with counting disabled: read 00000002))
-$(eval $(call eco2_fault,set-over-clear,s/overflow_seen <= rst_n & !clear_counters & /overflow_seen <= rst_n \& /,after a clear against a stream))
+$(eval $(call eco2_fault,carry-alone,s/overflow_enable = rst_n & !clear_counters & counter_enable;/overflow_enable = rst_n \& !clear_counters;/,with counting disabled: read 00000002))
+$(eval $(call eco2_fault,set-over-clear,s/overflow_enable = rst_n & !clear_counters & /overflow_enable = rst_n \& /,after a clear against a stream))
+$(eval $(call eco2_fault,wrapped-lost,s/overflow_enable & carry\[COUNT_WRAPPED\]/1'b0/,after 16 lanes from 0xFFFF_FFF8: read 00000000))
 
 # SOURCES, BENCH AND MUTANTS OF THE PATCHED COPY
 .PHONY: eco2-bench-check

@@ -95,7 +95,7 @@
    endtask
  
    // Additions of several lanes: one that lands on the top, one that passes it, and one at the top.
-@@ -442,15 +473,19 @@
+@@ -442,30 +473,35 @@
      send(stimulus(WRAP_COUNTER));
      settle();
      expect_counter(WRAP_COUNTER, TOP, "after 16 lanes from 0xFFFF_FFEF");
@@ -115,10 +115,26 @@
    endtask
  
    // With counting disabled, saturated counters stay and one just below the top does not move.
-@@ -466,6 +501,7 @@
-     expect_counter(GATHER_COUNTER, TOP, "with counting disabled");
-     expect_counter(WRAP_COUNTER, TOP, "with counting disabled");
-     expect_counter(HISTOGRAM_COUNTER, TOP - 32'd1, "with counting disabled");
++  // Every other counter is held at the top and sees its own events, so that the overflow flag
++  // stays 0 for each of them.
+   task automatic disabled_case();
+     case_name = "counting disabled";
+-    preload(GATHER_COUNTER, TOP);
+-    preload(WRAP_COUNTER, TOP);
+-    preload(HISTOGRAM_COUNTER, TOP - 32'd1);
++    for (int counter = 0; counter < COUNTERS; counter++)
++      preload(counter, counter == HISTOGRAM_COUNTER ? TOP - 32'd1 : TOP);
+     write_ctrl(32'h0);
+-    send(stimulus(WRAP_COUNTER));
+-    send(stimulus(HISTOGRAM_COUNTER));
++    for (int counter = 0; counter < COUNTERS; counter++)
++      send(stimulus(counter));
+     settle();
+-    expect_counter(GATHER_COUNTER, TOP, "with counting disabled");
+-    expect_counter(WRAP_COUNTER, TOP, "with counting disabled");
+-    expect_counter(HISTOGRAM_COUNTER, TOP - 32'd1, "with counting disabled");
++    for (int counter = 0; counter < COUNTERS; counter++)
++      expect_counter(counter, counter == HISTOGRAM_COUNTER ? TOP - 32'd1 : TOP, "with counting disabled");
 +    expect_overflow(1'b0, "after events at the top with counting disabled");
  
      write_ctrl(32'h1);
@@ -142,7 +158,7 @@
      for (int counter = 0; counter < COUNTERS; counter++)
        expect_counter(counter, 32'h0, "after the clear");
      send(stimulus(GATHER_COUNTER));
-@@ -492,13 +531,64 @@
+@@ -492,13 +531,67 @@
      settle();
      expect_counter(GATHER_COUNTER, 32'd2, "counting again after the clear");
      expect_counter(WRAP_COUNTER, 32'd16, "counting again after the clear");
@@ -160,22 +176,25 @@
 +    expect_overflow(1'b0, "after the core reset");
 +  endtask
 +
-+  // A clear and a saturating addition at one clk edge. WRAPPED_LANES is preloaded at the top,
-+  // and a stream of vectors adds 16 to it at consecutive edges, because address generation is a
-+  // fixed pipeline behind the request handshake. The CTRL write with bit 2 starts at a fixed pclk
-+  // edge while the start of the stream moves one cycle at a time. A count from 16 to
-+  // 16 x (STREAM_VECTORS - 1) after the write shows that the clear fell on an edge of the stream,
-+  // where the counter still held 0xFFFF_FFFF and the addition passed it. The flag must read 0
-+  // after every order of the two.
-+  task automatic clear_meets_saturation_case();
++  // A clear and a saturating addition at one clk edge, for one counter and the number that each
++  // vector of its stimulus adds. The counter is preloaded at the top, and a stream of vectors adds
++  // to it at consecutive edges, because address generation is a fixed pipeline behind the request
++  // handshake. The CTRL write with bit 2 starts at a fixed pclk edge while the start of the stream
++  // moves one cycle at a time. A count from one step to step x (STREAM_VECTORS - 1) after the
++  // write shows that the clear fell on an edge of the stream, where the counter still held
++  // 0xFFFF_FFFF and the addition passed it. The flag must read 0 after every order of the two.
++  // WRAPPED_LANES (16 a vector) and GATHER_VECTORS (1 a vector) run it, since the flag takes the
++  // wrapped-lane counter's carry and the other six counters' carries through registers of their
++  // own.
++  task automatic clear_meets_saturation_case(int counter, int step);
 +    logic [31:0] unused;
 +    logic [31:0] value;
 +    int clear_first = 0;
 +    int coincident = 0;
 +    int stream_first = 0;
-+    case_name = "clear at a saturating edge";
++    case_name = $sformatf("clear at a saturating edge of counter %0d", counter);
 +    for (int delay = 0; delay < SWEEP_CYCLES; delay++) begin
-+      preload(WRAP_COUNTER, TOP);
++      preload(counter, TOP);
 +      @(negedge pclk);
 +      fork
 +        begin
@@ -185,29 +204,29 @@
 +        begin
 +          repeat (delay + 1)
 +            @(negedge clk);
-+          stream(stimulus(WRAP_COUNTER), STREAM_VECTORS);
++          stream(stimulus(counter), STREAM_VECTORS);
 +        end
 +      join
 +      settle();
-+      read_counter(WRAP_COUNTER, value);
-+      if (value === 32'(16 * STREAM_VECTORS))
++      read_counter(counter, value);
++      if (value === 32'(step * STREAM_VECTORS))
 +        clear_first++;
 +      else if (value === 32'h0)
 +        stream_first++;
-+      else if (value[3:0] === 4'h0 && value < 32'(16 * STREAM_VECTORS))
++      else if (value % 32'(step) === 32'h0 && value < 32'(step * STREAM_VECTORS))
 +        coincident++;
 +      else
 +        fail($sformatf("stream sent from cycle %0d of the sweep: read %h after the clear", delay, value));
 +      expect_overflow(1'b0, $sformatf("after a clear against a stream sent from cycle %0d", delay));
 +    end
 +    $display("counter %0d: %0d clears before %0d vectors, %0d on an edge of them, %0d after them",
-+             WRAP_COUNTER, clear_first, STREAM_VECTORS, coincident, stream_first);
++             counter, clear_first, STREAM_VECTORS, coincident, stream_first);
 +    if (coincident == 0)
-+      fail("the clear never fell on an edge of the stream");
++      fail($sformatf("counter %0d: the clear never fell on an edge of the stream", counter));
    endtask
  
    // A read whose snapshot falls on the saturating edge returns the value at one edge of the
-@@ -582,14 +672,17 @@
+@@ -582,14 +675,18 @@
      $display("counter saturation, RTL, seed %0d, pclk phase %0.3f ns", seed, pclk_phase_ns);
  `endif
      power_up();
@@ -221,7 +240,8 @@
      wrapped_lanes_case();
      disabled_case();
      clear_case();
-+    clear_meets_saturation_case();
++    clear_meets_saturation_case(WRAP_COUNTER, 16);
++    clear_meets_saturation_case(GATHER_COUNTER, 1);
      read_sweep_case(WRAP_COUNTER, 32'hFFFF_FFF8, stimulus(WRAP_COUNTER), 1);
      read_sweep_case(GATHER_COUNTER, TOP - 32'd1, stimulus(GATHER_COUNTER), 2);
  

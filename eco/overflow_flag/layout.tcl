@@ -719,7 +719,7 @@ foreach inst [$block getInsts] {
     dict lappend spares $kind $inst
   }
 }
-foreach kind {SDFHx1 INVx2 NAND2x2 NOR2x2 AOI22x1 AO22x2} {
+foreach kind {SDFHx1 INVx2 NAND2x2 NOR2x2 AOI22x1 OAI22x1 AO22x2} {
   if {![dict exists $spares $kind]} {
     utl::error FLW 1316 "no free spare $kind"
   }
@@ -808,7 +808,8 @@ proc flop_output {inst name} {
 
 # REVISION
 # The read multiplexer's input moves from each revision tie whose value differs from the new
-# revision to the tie of the other polarity placed beside it.
+# revision to the net of the tie of the other polarity placed beside it, which has no load in
+# the base.
 set revision 0x02
 source $::env(PROJECT_FLOW)/common/revision_ties.tcl
 set revision_nets {}
@@ -825,25 +826,36 @@ dict for {bit entry} [revision_ties $block] {
     if {![$iterm isOutputSignal]} continue
     set iterm
   }] 0]
-  if {[$output getNet] ne "NULL"} {
-    utl::error FLW 1321 "revision_partner_$bit already drives [[$output getNet] getName]"
+  set net [$output getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 0} {
+    utl::error FLW 1321 "revision_partner_$bit does not drive a net of its own without a load"
   }
-  set net [new_net eco2_revision_$bit]
-  move_pin $output $net
   move_pin $load $net
   lappend revision_nets $net
   puts "revision bit $bit: [[$load getInst] getName]/[[$load getMTerm] getName] from [$tie getName] to revision_partner_$bit"
 }
 
-# OVERFLOW SEEN AND FLAG REGISTERS
-set carry_points {}
-foreach counter $counters {
-  lappend carry_points [driver_centre [lindex [dict get $carries $counter] 0]] [driver_centre [dict get $enables $counter]]
+# OVERFLOW REGISTERS
+# Four group registers, each 1 while no counter of its group passed at the last edge (counters
+# in pairs in the order found, the wrapped-lane counter, whose increment is a count of lanes,
+# alone), and the flag. Each carry meets one gate on its way: OAI22 (pass or pass) and enable
+# for a pair, NAND2 of enable and pass for the wrapped-lane counter, where the enable is
+# counting on with no clear, NOR2 of the counter enable register's QN and the clear term.
+set wrapped [one_answer [dict keys $lanes] "wrapped-lane counter"]
+set others [lmap counter $counters {
+  if {$counter == $wrapped} continue
+  set counter
+}]
+if {[llength $others] != 6} {
+  utl::error FLW 1322 "[llength $others] counters besides the wrapped-lane counter, not 6"
 }
-set seen_flop [take_spare SDFHx1 $carry_points "overflow seen"]
-set flag_flop [take_spare SDFHx1 [list [inst_centre $seen_flop] [inst_centre $snapshot]] "overflow flag"]
+set groups {}
+foreach {first second} $others {
+  lappend groups [list $first $second]
+}
+lappend groups [list $wrapped]
 
-# Both polarities of the clear term; an inverter spare where the database has none
+# Both polarities of a net; an inverter spare where the database has none
 proc complement {net name points} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -854,66 +866,85 @@ proc complement {net name points} {
   set inverter [take_spare INVx2 [concat [list [driver_centre $net]] $points] $name]
   use_gate $inverter [list $net] eco2_$name
 }
-if {$clear_value} {
-  set clear_high $clear_root
-  set no_clear [complement $clear_root no_clear [list [inst_centre $seen_flop]]]
-} else {
-  set no_clear $clear_root
-  set clear_high [complement $clear_root clear [list [inst_centre $flag_flop]]]
-}
 
 # Carry outputs high when passing
 set passes [dict create]
 foreach counter $counters {
   lassign [dict get $carries $counter] net ones
   if {!$ones} {
-    set net [complement $net carry_$counter [list [inst_centre $seen_flop]]]
+    set net [complement $net carry_$counter [list [driver_centre $net]]]
   }
   dict set passes $counter $net
 }
 
-# OVERFLOW SEEN
-# D = no clear & OR of (enable & carry) over the counters: pairs in AOI22, the odd one in a
-# NAND2, two NAND2 to join them and an AO22 with the clear term.
-set terms {}
-set term_points {}
-set pairs {}
-foreach {first second} $counters {
-  lappend pairs [list $first $second]
-}
-foreach pair $pairs {
-  lassign $pair first second
-  if {$second ne ""} {
-    set inputs [list [dict get $enables $first] [dict get $passes $first] [dict get $enables $second] [dict get $passes $second]]
-    set gate [take_spare AOI22x1 [lmap net $inputs {driver_centre $net}] "counters $first and $second"]
-    lappend terms [use_gate $gate $inputs eco2_no_pass_${first}_$second]
+# The first gate of each group, nearest its carries, and its register, nearest that gate
+set group_gates {}
+set group_flops {}
+foreach group $groups {
+  set points [lmap counter $group {driver_centre [dict get $passes $counter]}]
+  if {[llength $group] == 2} {
+    lappend group_gates [take_spare OAI22x1 $points "pass of counters [join $group { and }]"]
   } else {
-    set inputs [list [dict get $enables $first] [dict get $passes $first]]
-    set gate [take_spare NAND2x2 [lmap net $inputs {driver_centre $net}] "counter $first"]
-    lappend terms [use_gate $gate $inputs eco2_no_pass_$first]
+    lappend group_gates [take_spare NAND2x2 $points "pass of counter $group"]
   }
-  lappend term_points [inst_centre $gate]
+  lappend group_flops [take_spare SDFHx1 [list [inst_centre [lindex $group_gates end]]] \
+    "group register [llength $group_flops] (counter[expr {[llength $group] > 1 ? "s" : ""}] [join $group { and }])"]
 }
-if {[llength $terms] != 4} {
-  utl::error FLW 1322 "[llength $terms] counter terms, not 4"
+set flag_flop [take_spare SDFHx1 [concat [lmap flop $group_flops {inst_centre $flop}] [list [inst_centre $snapshot]]] "overflow flag"]
+
+if {$clear_value} {
+  set clear_high $clear_root
+  set no_clear [complement $clear_root no_clear [list [inst_centre $flag_flop]]]
+} else {
+  set no_clear $clear_root
+  set clear_high [complement $clear_root clear [list [inst_centre $flag_flop]]]
 }
-set joins {}
-set join_points {}
-foreach {first second} $terms {first_point second_point} $term_points {
-  set gate [take_spare NAND2x2 [list $first_point $second_point [inst_centre $seen_flop]] "join of [$first getName] and [$second getName]"]
-  lappend joins [use_gate $gate [list $first $second] eco2_pass_[llength $joins]]
-  lappend join_points [inst_centre $gate]
+
+# OVERFLOW ENABLE
+# Counting on and no clear: NOR2 of the counter enable register's QN and the clear term
+set enable_low [[$enable_register findITerm QN] getNet]
+if {$enable_low eq "NULL"} {
+  utl::error FLW 1327 "the counter enable register's QN drives no net"
 }
-set gate [take_spare AO22x2 [concat $join_points [list [driver_centre $no_clear] [inst_centre $seen_flop]]] "overflow seen next state"]
-set seen_next [use_gate $gate [list $no_clear [lindex $joins 0] $no_clear [lindex $joins 1]] eco2_overflow_seen_next]
-move_pin [$seen_flop findITerm D] $seen_next
-set seen_low [flop_output $seen_flop eco2_overflow_seen_n]
+set gate [take_spare NOR2x2 [concat [list [driver_centre $enable_low] [driver_centre $clear_high]] \
+  [lmap gate $group_gates {inst_centre $gate}]] "overflow enable"]
+set overflow_enable [use_gate $gate [list $enable_low $clear_high] eco2_overflow_enable]
+
+# GROUP REGISTERS
+set group_low {}
+set index 0
+foreach group $groups gate $group_gates flop $group_flops {
+  if {[llength $group] == 2} {
+    lassign $group first second
+    set next [use_gate $gate [list [dict get $passes $first] [dict get $passes $second] $overflow_enable $overflow_enable] \
+      eco2_overflow_none_next_$index]
+  } else {
+    set next [use_gate $gate [list $overflow_enable [dict get $passes $group]] eco2_overflow_none_next_$index]
+  }
+  move_pin [$flop findITerm D] $next
+  lappend group_low [flop_output $flop eco2_overflow_pass_$index]
+  incr index
+}
 
 # OVERFLOW FLAG
-# D = no clear & (flag | seen) = !((flag_n & seen_n) | clear)
+# D = no clear & (flag | pass of any group) = !((flag_n & no group passed) | clear), with no
+# group passed = !NAND2(NOR2(pass 0, pass 1), NOR2(pass 2, pass 3)). The group registers' QN
+# pins give each group's pass.
 set flag_low [flop_output $flag_flop eco2_overflow_flag_n]
-set gate [take_spare AOI22x1 [list [inst_centre $seen_flop] [inst_centre $flag_flop] [driver_centre $clear_high]] "overflow flag next state"]
-set flag_next [use_gate $gate [list $flag_low $seen_low $clear_high $clear_high] eco2_overflow_flag_next]
+set halves {}
+set half_points {}
+foreach {first second} $group_low {first_flop second_flop} $group_flops {
+  set gate [take_spare NOR2x2 [list [inst_centre $first_flop] [inst_centre $second_flop] [inst_centre $flag_flop]] \
+    "no pass in group registers [expr {2 * [llength $halves]}] and [expr {2 * [llength $halves] + 1}]"]
+  lappend halves [use_gate $gate [list $first $second] eco2_overflow_none_[llength $halves]]
+  lappend half_points [inst_centre $gate]
+}
+set gate [take_spare NAND2x2 [concat $half_points [list [inst_centre $flag_flop]]] "pass of any group"]
+set any_pass [use_gate $gate $halves eco2_overflow_any]
+set gate [take_spare INVx2 [list [inst_centre $gate] [inst_centre $flag_flop]] "pass of no group"]
+set no_pass [use_gate $gate [list $any_pass] eco2_overflow_no_pass]
+set gate [take_spare AOI22x1 [list [inst_centre $gate] [inst_centre $flag_flop] [driver_centre $clear_high]] "overflow flag next state"]
+set flag_next [use_gate $gate [list $flag_low $no_pass $clear_high $clear_high] eco2_overflow_flag_next]
 move_pin [$flag_flop findITerm D] $flag_next
 
 # STATUS BIT 1
@@ -944,7 +975,6 @@ puts "spares used: [llength $distances]"
 
 # CHECKS
 # The new logic is read back by case analysis on the edited database.
-set seen_pin [register_pin $seen_flop D]
 set flag_pin [register_pin $flag_flop D]
 proc expect {pin value what} {
   set read [sta::pin_sim_logic_value $pin]
@@ -953,7 +983,24 @@ proc expect {pin value what} {
   }
 }
 
-# Each counter's pass sets overflow seen, with the others at zero.
+# Each counter's pass clears its group register's next state and no other, with the other
+# counters at zero.
+set group_pins [lmap flop $group_flops {register_pin $flop D}]
+proc group_of {counter} {
+  set index 0
+  foreach group $::groups {
+    if {[lsearch -exact $group $counter] >= 0} { return $index }
+    incr index
+  }
+  utl::error FLW 1328 "counter $counter is in no group"
+}
+proc expect_groups {passing what} {
+  set index 0
+  foreach pin $::group_pins {
+    expect $pin [expr {$index == $passing ? 0 : 1}] "$what, group register $index"
+    incr index
+  }
+}
 force [register_pin $enable_register QN] 0
 foreach counter $counters {
   hold_count $counter 0
@@ -963,18 +1010,18 @@ foreach counter $counters {
   counting
   apply $pins [lindex $adding 0]
   hold_count $counter 0xffffffff
-  expect $seen_pin 1 "counter $counter passing"
+  expect_groups [group_of $counter] "counter $counter passing"
   hold_count $counter 0xfffffffe
-  expect $seen_pin 0 "counter $counter one below all ones"
+  expect_groups -1 "counter $counter one below all ones"
   hold_count $counter 0xffffffff
   apply $pins [lindex $holding 0]
-  expect $seen_pin 0 "counter $counter at all ones without increment"
+  expect_groups -1 "counter $counter at all ones without increment"
   apply $pins [lindex $adding 0]
   clearing
-  expect $seen_pin 0 "counter $counter passing during a clear"
+  expect_groups -1 "counter $counter passing during a clear"
   counting
   force [register_pin $enable_register QN] 1
-  expect $seen_pin 0 "counter $counter passing with counting off"
+  expect_groups -1 "counter $counter passing with counting off"
   force [register_pin $enable_register QN] 0
   hold_count $counter 0
   release $pins
@@ -984,18 +1031,24 @@ foreach counter $counters {
 }
 release [list [register_pin $enable_register QN]]
 
-# Overflow flag: set by seen, kept, cleared by the clear term
+# Overflow flag: set by a pass in any group, kept, cleared by the clear term
+set group_outputs [lmap flop $group_flops {register_pin $flop QN}]
 foreach clear {0 1} {
   foreach flag {0 1} {
-    foreach seen {0 1} {
+    for {set passed 0} {$passed < 16} {incr passed} {
       if {$clear} { clearing } else { counting }
       force [register_pin $flag_flop QN] [expr {!$flag}]
-      force [register_pin $seen_flop QN] [expr {!$seen}]
-      expect $flag_pin [expr {!$clear && ($flag || $seen)}] "flag with clear $clear, flag $flag, seen $seen"
+      set bit 0
+      foreach pin $group_outputs {
+        force $pin [expr {($passed >> $bit) & 1}]
+        incr bit
+      }
+      expect $flag_pin [expr {!$clear && ($flag || $passed)}] \
+        "flag with clear $clear, flag $flag, groups passed [format %04b $passed]"
     }
   }
 }
-release [list [register_pin $seen_flop QN]]
+release $group_outputs
 
 # Read snapshot: STATUS shows the flag in bit 1, other indexes ignore it, and ID reads the new
 # revision.
@@ -1032,7 +1085,7 @@ if {$id_low != $revision} {
 }
 release_index
 release [dict keys $held]
-puts [format "checks passed: each counter sets overflow seen, the flag holds and clears, STATUS bit 1 reads the flag, revision 0x%02x" $id_low]
+puts [format "checks passed: each counter's pass reaches its group register alone, the flag holds and clears, STATUS bit 1 reads the flag, revision 0x%02x" $id_low]
 
 # TIMING OF THE PLACEMENT TRIAL
 set new_nets [lsort [lmap name [dict keys $changed] {
