@@ -385,39 +385,44 @@ Each row was run on the design as it stands. Bench runs are the sign-off command
      - No change was aimed at the path; the new placement and repair took it off the critical
        list.
    * - P1
-     - ``make spare-check`` on p10 and t13: 30 islands (330 cells, 1.62%) and 106 islands (1,166
+     - ``make spare-check`` on p10 and t14: 30 islands (330 cells, 1.62%) and 106 islands (1,166
        cells, 1.92%), every logic cell within 19.5 and 30.3 um of an island in the final layouts
        (limit 35 um), every spare input on its tie, spare flops in the scan chains (scan shift
        passes through 10 and 61 chains); fails on the partition taken as a top.
      - At the top the spare flops have leaves of their own (``runs/h02-spare-cells.rst``).
    * - P2
-     - ``make spare-check`` on t13: eight ties found by their read-multiplexer pins, partners of
-       the other polarity 0.3 to 1.8 um away. ECO 2's gate-level simulation reads ID 0x5347_5502.
+     - ``make spare-check`` on t14: eight ties found by their read-multiplexer pins, partners of
+       the other polarity 0.3 to 1.7 um away, each driving a net of its own with no load. ECO 2's
+       gate-level simulation reads ID 0x5347_5502.
      -
    * - P3
-     - ECO 2's sign-off in the working build on t13: ``frozen`` passes with no cell removed,
-       resized or moved, but counts 2 cells added; ``equiv``, ``rtl``, bench, mutants,
-       gate-level simulation, LVS, DRC, power, IR and clocks pass; setup at SS fails by 21.4 ps.
-     - ECO 2 is not signed off (``runs/x02-eco2-overflow-flag.rst``).
+     - ECO 2 on t14 in the clean run of Release 1.5 (``runs/release-1.5.rst``): SIGNOFF PASS (30 checks), setup at SS +44.4 ps against the goal of +40 ps, hold +2.2 ps at FF, power 220.6 mW and IR 1.040% as the base.
+       ``frozen`` passes with no cell added, removed, resized or moved.
+     - M5 to M7 are not held (S1).
    * - S1
-     - ECO 2's ``frozen`` check passes with M8, M9 and their vias held; its hold is +2.2 ps at FF,
-       +6.4 ps at TT and +7.8 ps at SS. The clock tree is unchanged (``clock_tree`` kept).
-     - The eleven base nets that gain a load are routed anew, so M5 to M7 change too.
+     - ECO 2's ``frozen`` check passes with M8, M9 and their vias held; the clock tree is
+       unchanged (``clock_tree`` kept); hold +2.2 ps at FF, +9.8 ps at TT and +12.3 ps at SS, as the base.
+     - The base nets that gain a load are routed anew, so M5 to M7 change too.
    * - S2
      - The ties survive synthesis and both floorplan repairs, and the layout finds them by their
        read-multiplexer pins (flow log and ``make spare-check``); ECO 2 moved bits 0 and 1 to
-       their partners.
+       their partners' nets.
      -
    * - S3
-     - The placement trial read +136.4 ps on the worst new path; ECO 2's sign-off read -21.4 ps at
-       SS on counter 6's carry path.
-     - The trial did not foresee the miss; a second flag stage for counter 6 is not tried.
+     - The placement trial read +136.4 ps on the worst new path; the first layout of ECO 2 then
+       read -21.4 ps at SS after routing, a second +8.0 ps. With each carry one spare gate from a
+       group register, ECO 2's new paths read +95.9 ps and more at SS, and its setup is the
+       base's own worst path, +44.4 ps (``runs/x02-eco2-overflow-flag.rst``).
+     - The placement trial does not foresee routed timing on the carries' paths.
    * - S4
-     - The flag bench's cases pass on the patched RTL, and its copies with the flag from the
-       carry alone and with a set winning over a clear fail (``make eco2-saturation-faults``).
-     -
+     - The flag bench's cases pass on the patched RTL and on ECO 2's netlist; every counter held
+       at the top with counting off leaves the flag at 0; its copies with the flag from the
+       carry alone, with a set winning over a clear and three more faults fail (``make
+       eco2-saturation-faults``).
+     - The clear-against-saturation sweep runs on counters 2 and 6; the other groups read the
+       same enable term.
    * - S5
-     - Top global route 3 overflowed gcell edges, final netlist 1 (Release 1.4: 9 and 8); the
+     - Top global route 3 overflowed gcell edges, final netlist 4 (Release 1.4: 9 and 8); the
        attempt with islands kept clear over their whole width gave 12.
      - 0 stays the target.
 

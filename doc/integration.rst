@@ -18,13 +18,13 @@ From Release 1.5 both levels carry islands of spare cells, and the ID
 register's bits 7:0 hold the revision (0x01) in tie cells, so that a later fix
 can be made in metal alone. ECO 2 shows one: STATUS bit 1 becomes a sticky
 overflow flag and the revision reads 0x02 (interface specification, Overflow
-flag). ECO 2 changes no port, pin, outline or cell of the top; its views differ
-from the base's in timing only, by the flag's logic.
+flag). ECO 2 changes no port, pin, outline or cell of the top; it reconnects
+18 spare cells and two revision partners, and its views differ from the base's
+in timing only, by the flag's logic.
 
-The figures below come from the top's layout of run t13 and the partition's
-layout of run p10, both built from a clean checkout of commit ``ec142c2``;
-these are the base layouts of Release 1.5, which is not yet released (Release
-1.4, commit ``1e55abc``, is the last release). Both levels have the same
+The figures below come from the top's layout of run t14 and the partition's
+layout of run p10, both built by ``make signoff`` from a clean checkout of
+commit ``4ea3e60``; these are the base layouts of Release 1.5. Both levels have the same
 outline, pins, supply and clocks as Release 1.4; their cells, spares, tree and
 timing differ.
 
@@ -107,14 +107,14 @@ power-virus power, shared between the levels:
    * - top (bumps to partition pins)
      - 2.0%
      - 2.5%
-     - 1.016% VDD, 1.040% VSS (run t13)
+     - 1.016% VDD, 1.040% VSS (run t14)
    * - partition (its pins to its cells)
      - 0.4%
      - 0.5%
      - 0.179% VDD, 0.166% VSS (run p10)
 
 Power at the power-virus workload, at TT, is 220.6 mW for the whole unit
-(run t13) and 40.4 mW for one partition (run p10), of which the spares take
+(run t14) and 40.4 mW for one partition (run p10), of which the spares take
 0.35 mW at the top and 0.10 mW in each partition (their flops' clock pins). The sign-off's power adds
 the specification's 1.0 mW for each 256x32 SRAM and 2.5 mW for each 64x256
 SRAM to the power that each SRAM's Liberty model already gives, so these
@@ -152,7 +152,7 @@ Port timing
 Port budgets count from the mean arrival of the port's clock at the block's
 own registers (the partitions' registers lie inside their macros and are not
 counted). The port registers lie within 47 ps of that mean, and the build of
-run t13 measured 23.0 ps at SS (Release 1.4: 29.4 ps). The 818 registers
+run t14 measured 23.0 ps at SS (Release 1.4: 29.4 ps). The 818 registers
 behind the request port's inputs clock from a tree net above their clock
 gate, as in Release 1.4, which gives the inputs more hold and costs them as
 much setup, where they have over 400 ps to spare. The delays below are those outside the block.
@@ -271,7 +271,7 @@ analysis, as the sign-off does. Each written SDC is read back at each corner
 in a fresh session on ``LEVEL.v`` and ``LEVEL.spef``, and must give the same
 worst slack and the same ``check_setup`` report as the source constraints.
 The 29 unread ``apb_wdata`` bits remain as unconstrained endpoints in both.
-On the layouts of runs t13 and p10 (the clean build of ``ec142c2``) the read-back gave:
+On the layouts of runs t14 and p10 (the clean build of ``4ea3e60``) the read-back gave:
 
 .. list-table::
    :header-rows: 1
@@ -283,7 +283,7 @@ On the layouts of runs t13 and p10 (the clean build of ``ec142c2``) the read-bac
      - Hold FF
    * - ``sgu_top``, ``func``
      - 28.38 ps
-     - 12.74 ps
+     - 13.20 ps
      - 214.79 ps
      - 5.34 ps
    * - ``sgu_partition``, ``func``

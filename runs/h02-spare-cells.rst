@@ -205,14 +205,39 @@ bit.
      - 29.4 ps
      - 23.0 ps
 
+t14: revision partners with nets of their own and delayed top scan inputs
+--------------------------------------------------------------------------
+
+ECO 2's first sign-off counted 2 cells added where ``base_layers`` found none: the two revision
+partners that it used had no connected pin in t13, and were not counted as cells of its start.
+Each partner now drives a net of its own with no load (``revision_partner_B_out``); an ECO adds
+the multiplexer's input to that net. Flat timing on t13 missed hold by 2.4 ps at SS from
+``scan_in[54]`` into its chain's first register, so the scan-input delay of the partition
+(``flow/common/scan_in_delay.tcl``) now serves the top too: one ``BUFx2_ASAP7_75t_R`` on each of
+the 21 scan inputs whose chain starts at a top register, after the detailed route. The 40 scan
+inputs whose chain starts in a partition are left as they are: with a cell on all 61 the flow's
+setup at SS fell from +28.4 to +16.3 ps, on ``scan_in[11]`` into ``u_partition1``'s scan input,
+which the functional mode times against the clock.
+
+The partition's layout is unchanged bit for bit (p10). The top (t14) keeps t13's placement,
+tree and global route (the flow's logs match line for line up to the global route, with 2,513
+hold buffers after the tree); the detailed route and what follows differ.
+
+t14 in the clean run of ``4ea3e60`` (``runs/release-1.5.rst``): SIGNOFF PASS, setup at SS
++44.4 ps, hold +2.2 / +9.8 / +12.3 ps at FF / TT / SS (t13: +2.2 / +8.0 / +8.4), power 220.6 mW,
+IR 1.040%, hold-fix cells 2,526, global route 3 overflowed edges (final netlist routed again: 4),
+flat timing setup +28.4 ps and hold +4.2 ps at FF, +13.2 ps at SS; the spare check finds the
+eight partners 0.3 to 1.7 um from their ties, each on a net of its own.
+
 Open
 ----
 
-- The top's global route ends with 3 overflowed gcell edges (final netlist routed again: 1),
-  against 9 in Release 1.4; 0 stays the target.
-- Flat timing at the top misses hold by 2.4 ps at SS from ``scan_in[54]`` into its chain's first
-  flop; sign-off's hold on the top passes at every corner. The partition's scan inputs got a
-  delay cell for the same kind of path; the top's did not.
-- The hold-fix count swings by some 2,000 cells between near-identical runs; t13 has 2,533.
+- The top's global route ends with 3 overflowed gcell edges (final netlist routed again: 1 on
+  t13, 4 on t14), against 9 in Release 1.4; 0 stays the target.
+- Flat timing at the top missed hold by 2.4 ps at SS on t13 from ``scan_in[54]`` into its
+  chain's first flop; t14 delays the top's scan inputs that start a top chain, and flat timing
+  reads +13.2 ps at SS and +4.2 ps at FF (release record).
+- The hold-fix count swings by some 2,000 cells between near-identical runs; t13 has 2,533, t14
+  2,526.
 - At the top the tree builder gives the spare flops leaves of their own, so their clock is not
   held to the registers' mean, and scan paths into them may need hold cells.

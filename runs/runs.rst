@@ -348,10 +348,29 @@ first column gives the lines it comes from. Area is the die.
      - 3 (final netlist routed again: 1)
      - 0
      - as t11
-   * - x02 ECO 2 on t13, metal only (``runs/x02-eco2-overflow-flag.rst``)
+   * - x02 first layout of ECO 2 on t13, metal only (``runs/x02-eco2-overflow-flag.rst``)
      - top
      - GDS, whole sign-off in the working build on t13's databases
-     - -21.4 (open)
+     - -21.4 (not adopted)
+     - 0
+     - +2.2
+     - 1 (patched netlist routed again)
+     - 0
+     - as t11
+   * - t14 Release 1.5's base top (t13 with the revision partners' nets and 21 top scan inputs
+       delayed after routing), SIGNOFF PASS
+     - top
+     - GDS, whole sign-off with ``--record`` in a clean clone; 2,526 hold-fix cells
+     - +44.4
+     - 0
+     - +2.2
+     - 3 (final netlist routed again: 4)
+     - 0
+     - as t11
+   * - x02 ECO 2 on t14 with four group registers, metal only, SIGNOFF PASS
+     - top
+     - GDS, whole sign-off with ``--record`` in a clean clone
+     - +44.4 (new paths +95.9 and more)
      - 0
      - +2.2
      - 1 (patched netlist routed again)
