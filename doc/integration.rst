@@ -20,7 +20,11 @@ can be made in metal alone. ECO 2 shows one: STATUS bit 1 becomes a sticky
 overflow flag and the revision reads 0x02 (interface specification, Overflow
 flag). ECO 2 changes no port, pin, outline or cell of the top; it reconnects
 18 spare cells and two revision partners, and its views differ from the base's
-in timing only, by the flag's logic.
+in timing only, by the flag's logic. Its sign-off in the release run gave the
+base's timing (setup at SS +44.4 ps, hold +2.2 ps at FF), 220.6 mW at the power
+virus (0.002 mW over the base) and an IR drop of 1.040%, and ``make
+eco2-views`` writes its views to ``build/views-eco2`` and reads them back as
+the base's (``runs/x02-eco2-overflow-flag.rst``).
 
 The figures below come from the top's layout of run t14 and the partition's
 layout of run p10, both built by ``make signoff`` from a clean checkout of

@@ -24,6 +24,21 @@ Commands and verdicts
      - ``make signoff: every step passed``; SIGNOFF PASS for the partition (28 checks passed),
        the base top (29) and ECO 2 (30), lock passing
      - 98 min
+   * - Release bars, base top (the record as committed in ``849ddd0``)
+     - ``signoff run signoff/sgu_top.toml -j 8 --release``
+     - SIGNOFF PASS (30 checks passed, ``lock``, ``record``, ``levels`` and ``goals`` among them)
+     - 36 min
+   * - Release bars, ECO 2
+     - ``signoff run signoff/sgu_top_eco2.toml -j 8 --release``
+     - SIGNOFF PASS (31 checks passed, ``frozen``, ``record`` and ``goals`` among them)
+     - 36 min
+   * - Release bars, partition
+     - ``signoff run signoff/sgu_partition.toml -j 8 --release``
+     - SIGNOFF PASS (29 checks passed, ``lock`` and ``record`` among them)
+     - 9 min
+
+The release bars ran one after another in the clone of the build run, checked out at the
+release commit ``849ddd0``, whose changes to ``4ea3e60`` are records and documents only.
 
 ``make signoff`` ran, in this order: the partition's layout and sign-off, the top's layout and
 sign-off, the IR hot spots (none at either level), the hand-off views and their read-back, scan

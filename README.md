@@ -6,88 +6,90 @@ built in ASAP7 for 1.06 GHz (943 ps) at the slow corner, as four hardened partit
 (`sgu_partition`, eight banks each) at the corners of a top (`sgu_top`) whose spine holds the
 request queue, address generation, slot arbitration, return assembly and the APB registers.
 
-![Top layout, routed (run t13): four partitions at the corners, the queue SRAMs as three slice pairs across the spine, and its logic with islands of spare cells](runs/sgu_top.png)
+![Top layout, routed (run t14): four partitions at the corners, the queue SRAMs as three slice pairs across the spine, and its logic with islands of spare cells](runs/sgu_top.png)
 
-**Status: Release 1.4 = commit `1e55abc` is the last release.** Release 1.5 (spare cells and a
-metal-programmable revision at both levels, and ECO 2 in metal alone on them) is not complete.
-Its base is built and signed off: `make signoff SIGNOFF_FLAGS=--record` in a clean clone of
-commit `ec142c2`, with the specification lock beside it, gave SIGNOFF PASS for the partition
-(p10) and the base top (t13); the figures below come from that run (`runs/h02-spare-cells.rst`).
-Every own check of the base in it passed but flat timing at the top (hold -2.4 ps at SS). The
-run was stopped by hand during ECO 2's layout step, which had begun by building the base top
-again (the rule found it out of date; the cause was not found), so it has no summary line. ECO 2's
-layout is built and its sign-off in the working build passes every check but setup at SS
-(-21.4 ps on counter 6's carry into the flag's first register, `runs/x02-eco2-overflow-flag.rst`).
-No `--release` run was made for Release 1.5. Release 1.4 is rebuilt from its commit `1e55abc`
-with `make signoff`.
+**Status: Release 1.5 = commit `849ddd0` is the last release** (sources of commit
+`4ea3e60`; `runs/release-1.5.rst`). It adds spare cells and a metal-programmable revision at both
+levels, and ECO 2, a metal-only change on them. `make signoff SIGNOFF_FLAGS=--record` ran whole
+and uninterrupted in a clean clone of `4ea3e60` with the specification lock beside it:
+`make signoff: every step passed` (98 min), with SIGNOFF PASS for the partition (p10), the base top (t14) and ECO 2 (x02).
+The release bars passed on the release commit: `signoff run ... --release` gave SIGNOFF PASS for
+the base top (30 checks), ECO 2 (31) and the partition (29). Release 1.4 is rebuilt from its commit `1e55abc` with `make signoff`.
 
 ## Targets and results
 
-Sign-off figures come from the whole sign-off of each level with `--record` in the clean clone
-of `ec142c2`; own checks ("clean build") from the same checkout's databases, which are bit for
-bit those of the working build in which the own checks were run.
+Sign-off figures come from the whole sign-off of each level with `--record` in the clean run of
+`4ea3e60` (release record); own checks ("clean build") from the same run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock 943 ps, setup at SS | slack at least 0 | partition +30.3 ps; top +44.4 ps | p10; t13 |
-| Hold at FF, TT and SS | slack at least 0 | partition +1.3 ps at FF, +1.4 ps at TT, +4.2 ps at SS; top +2.2 ps at FF, +8.0 ps at TT, +8.4 ps at SS | p10; t13 |
-| Flat timing across the hierarchy, both modes | slack at least 0 | top setup +28.4 ps at SS, hold -2.4 ps at SS (open); partition passes (own script) | clean build |
-| Scan shift mode, 10 ns | slack at least 0 | setup partition +2.75 ns, top +4.58 ns | p10; t13 |
+| Core clock 943 ps, setup at SS | slack at least 0 | partition +30.3 ps; top +44.4 ps | p10; t14 |
+| Hold at FF, TT and SS | slack at least 0 | partition +1.3 ps at FF, +1.4 ps at TT, +4.2 ps at SS; top +2.2 ps at FF, +9.8 ps at TT, +12.3 ps at SS | p10; t14 |
+| Flat timing across the hierarchy, both modes | slack at least 0 | top setup +28.4 ps at SS, hold +4.2 ps at FF, +13.2 ps at SS; partition setup +32.3 ps, hold +1.4 ps at FF (own script) | clean build |
+| Scan shift mode, 10 ns | slack at least 0 | setup partition +2.75 ns, top +4.58 ns | p10; t14 |
 | Gather throughput | at most 1.0 cycles a vector | 1.0 | bench |
 | Scatter-add throughput | at most 2.0 cycles a vector | 2.0 | bench |
 | Updates to one bin | at most 1.0 cycles an update | 1.0, also at depths 4 and 12 | bench, `make depth` |
 | Gather latency from the queue head | at most 12 cycles | 8 (12 from the handshake) | bench |
-| Static IR drop at 1.0 times power-virus power | partition 0.4%, top 2.0% | partition 0.179% VDD, 0.166% VSS; top 1.016% VDD, 1.040% VSS | p10; t13 |
-| Same at 1.25 times, both levels added | at most 3% | 1.25 x (1.040 + 0.179) = 1.52% | p10 and t13 |
+| Static IR drop at 1.0 times power-virus power | partition 0.4%, top 2.0% | partition 0.179% VDD, 0.166% VSS; top 1.016% VDD, 1.040% VSS | p10; t14 |
+| Same at 1.25 times, both levels added | at most 3% | 1.25 x (1.040 + 0.179) = 1.52% | p10 and t14 |
 | IR hot spots (specification, Power grid and IR) | none | none at either level (own script) | clean build |
-| Global route overflow | none | partition 0; top 3 gcell edges (final netlist routed again: 1) (open) | p10; t13 |
+| Global route overflow | none | partition 0; top 3 gcell edges (final netlist routed again: 4) (open) | p10; t14 |
 | SLVT share of cells | at most 32% | 3.2% | clean build hierarchy totals |
 | Partition utilization | 56% | 56.8% with spares, 56.3% without | p10 |
 | Channels between partitions | at most 10 um | 9.94 um | floorplan holder |
-| Port registers against the mean clock arrival | within 47 ps | top 23.0 ps at SS (own script); sign-off 15.3 ps (partition), 16.3 ps (top) | clean build; p10; t13 |
-| Standard cells | about 113,000 | 113,068 logic cells of every level (sign-off's all_levels_cells); 145,449 placed with spares, the tree, buffers and taps (4 x 20,628 + 62,937) | t13; clean build |
+| Port registers against the mean clock arrival | within 47 ps | top 23.0 ps at SS (own script); sign-off 15.3 ps (partition), 16.3 ps (top) | clean build; p10; t14 |
+| Standard cells | about 113,000 | 113,068 logic cells of every level (sign-off's all_levels_cells); 145,463 placed with spares, the tree, buffers and taps (4 x 20,628 + 62,951) | t14; clean build |
 | SRAM macros | 38 | 38 | clean build hierarchy totals |
-| Power at the power-virus workload (TT) | estimate only | partition 40.4 mW; whole unit 220.6 mW | p10; t13 |
-| Die | fixed at RTL freeze | 284.04 x 304.56 um (86,507 um2, the limits' goal); partition 137.052 x 83.97 um (11,508 um2) | t13; p10 |
+| Power at the power-virus workload (TT) | estimate only | partition 40.4 mW; whole unit 220.6 mW | p10; t14 |
+| Die | fixed at RTL freeze | 284.04 x 304.56 um (86,507 um2, the limits' goal); partition 137.052 x 83.97 um (11,508 um2) | t14; p10 |
 
-## Release 1.5 base against its targets
+## Release 1.5 against its targets
 
-| Target | Bound | Release 1.4 | Release 1.5 base |
+| Target | Bound | Release 1.4 | Release 1.5 |
 |---|---|---|---|
 | Spare cells | about 1 to 2% of each level's standard-cell area, within a stated distance of every logic cell | none | partition 30 islands, 330 cells, 1.62%; top 106 islands, 1,166 cells, 1.92%; logic cells within 20 um after placement, 19.5 / 30.3 um at most in the final layouts (limit 35 um) |
-| Revision in tie cells, partner of the other polarity beside each | 8 bits | constant | 8 ties, partners 0.3 to 1.8 um away (`make spare-check`) |
+| Revision in tie cells, partner of the other polarity beside each | 8 bits | constant | 8 ties, partners 0.3 to 1.7 um away, each on a net of its own (`make spare-check`) |
 | Setup at SS, sign-off | top at least +40 ps; partition at least +25 ps | +67.3 ps; +34.8 ps | +44.4 ps; +30.3 ps |
-| Flat timing | setup not below +26.3 ps, hold at least 0 | +39.4 ps, +6.1 ps | +28.4 ps, -2.4 ps at SS (open) |
+| Flat timing | setup not below +26.3 ps, hold at least 0 | +39.4 ps, +6.1 ps | +28.4 ps, +4.2 ps at FF |
 | Hold at FF, TT, SS, sign-off | at least 0 | +2.7 ps at FF | top +2.2 ps at FF; partition +1.3 ps at FF |
-| Hold-fix cells at the top | at most 3,410 | 3,042 | 2,533 |
+| Hold-fix cells at the top | at most 3,410 | 3,042 | 2,526 |
 | Power at the power virus, TT | at most 222.0 mW | 220.1 mW | 220.6 mW (spares 0.35 mW at the top, 0.10 mW a partition, leakage 1.9 and 0.5 uW) |
 | SLVT share | within 32% | 4.7% | 3.2% |
 | IR drop and hot spots | 2.0% and 0.4%, none | 1.037%, none | 1.040%, 0.179%, none |
-| Global route overflow | partition 0; top not above 9, 0 the target | 0; 9 (final netlist 8) | 0; 3 (final netlist 1) |
+| Global route overflow | partition 0; top not above 9, 0 the target | 0; 9 (final netlist 8) | 0; 3 (final netlist 4) |
 | Detailed route, DRC, LVS | 0, pass | 0, pass | 0, pass, pass |
 | Port-register skew | within 47 ps | 29.4 ps | 23.0 ps |
+| ECO 2: sign-off, setup at SS, hold | SIGNOFF PASS, at least +40 ps, at least 0 at every corner in both modes | (no ECO 2) | SIGNOFF PASS; +44.4 ps (the base's own worst path; the new paths +95.9 ps and more); hold +2.2 / +9.8 / +12.3 ps at FF / TT / SS in both modes |
+| ECO 2: metal only | no cell added, removed, resized or moved; base layers, ports, pins, pin order, outline, clock tree kept | (no ECO 2) | `frozen` passes with all four counts 0; M8, M9, V7, V8 held; 40 nets routed on M2 to M4 |
+| ECO 2: power, IR, route | within the base's figures; the router's figure | (no ECO 2) | 220.6 mW (+0.002 mW), IR 1.040%; patched netlist routed again: 1 overflowed gcell edge |
 
 ## Closed and open
 
 Closed:
 
-- Release 1.5's base: islands of spare cells at both levels, placed by query after global
-  placement to the plan in the specification's floorplan section, spare scan flops in the scan
-  chains and on the clock tree, and the revision in tie cells (ID bits 7:0, a change after the
-  freeze in `runs/rtl-freeze.rst`) with partners of the other polarity; both levels implemented
-  again and signed off (p10, t13) in a clean clone; `make spare-check` checks the spares and
+- Release 1.5: islands of spare cells at both levels, placed by query after global placement to
+  the plan in the specification's floorplan section, spare scan flops in the scan chains and on
+  the clock tree, and the revision in tie cells (ID bits 7:0, a change after the freeze in
+  `runs/rtl-freeze.rst`) with partners of the other polarity, each on a net of its own; both
+  levels implemented again and signed off (p10, t14); `make spare-check` checks the spares and
   revision ties on both final layouts and fails on a bad input (`runs/h02-spare-cells.rst`).
+- ECO 2 in metal alone on the base top: STATUS bit 1 as a sticky overflow flag and revision
+  0x02, patches and bench on a copy (`eco/`, run in CI), a layout script that maps it on 18
+  spares and two revision partners by query, and a metal-only route of the 40 changed nets with
+  every other net held; four group registers take the counters' carries through one spare gate
+  each (`runs/x02-eco2-overflow-flag.rst`). Its sign-off passes with `frozen`
+  counting no cell added, removed, resized or moved, `equiv` and `rtl` against the patched RTL,
+  and setup at SS +44.4 ps; its own checks (flag bench on its netlist, scan shift through all
+  61 chains, four-state reset, global route) pass, and the flag bench fails on five faulty
+  copies of the RTL.
 - The flow's timing correlation with sign-off measured again on t13: every hold ECO margin stays
   at or above both measurements, so the margins are unchanged (`runs/h02-spare-cells.rst`).
-- The partition's scan inputs get one more cell of delay once its layout is routed: its first
-  sign-off with spares (p06) failed hold at TT by 0.15 ps on a scan input.
-- ECO 2's function, bench and faults as patches on a copy (`eco/`), run in CI; its layout script
-  maps the flag on 13 spares by query and moves the revision to 0x02; its metal-only route
-  routes the 40 changed nets alone with every other net held and spliced back unchanged. Its
-  sign-off in the working build passes `frozen` (base layers, ports, pins, pin order, outline,
-  clock tree, and M8, M9 and their vias held; no cell removed, resized or moved), `equiv` and
-  `rtl` against the patched RTL, bench, mutants, gate-level simulation, LVS, DRC, power, IR and
-  clocks; its own checks (flag bench on its netlist, scan shift, four-state) pass.
+- Scan inputs get one more cell of delay once a layout is routed: the partition's ten (its first
+  sign-off with spares failed hold at TT by 0.15 ps on one), and the top's 21 whose chain starts
+  at a top register (flat timing read hold -2.4 ps at SS on one; +13.2 ps now).
+- `make signoff` no longer lays out the base top again in ECO 2's layout step: the placeholder
+  runs of the own checks rewrote the stamp of the partition's layout views.
 - Release 1.4: ECO 1 in the RTL (`rtl/sgu_csr.sv`, a change after the freeze listed in
   `runs/rtl-freeze.rst`), the locked main bench whose model saturates, the saturation bench on
   the RTL and on the top's final netlist (`make saturation`, which fails on counters that wrap),
@@ -122,7 +124,7 @@ Closed:
 - RTL freeze at commit `fb9559c`, with the outlines, which the limits hold as goals on
   `die_area_um2`.
 - Every earlier release signed off from a clean checkout with `make signoff` and at the release
-  bars (releases 1.0 to 1.3, `runs/release-*.rst`).
+  bars (releases 1.0 to 1.4, `runs/release-*.rst`).
 - Global route without overflow at both levels in Release 1.2 (t10, p05), IR hot spots cleared
   (t11), power-virus activity, power by group, power-density pictures and IR maps, hand-off
   views with their read-back check, and the own checks at both levels (scan shift, four-state
@@ -133,25 +135,17 @@ Closed:
 
 Open:
 
-- Release 1.5 is not recorded: the clean `make signoff` of `ec142c2` was stopped during ECO 2's
-  layout step, no `--release` run was made, and ECO 2 is not signed off. That step began by
-  building the base top again, which a whole run should not need.
-- ECO 2's sign-off also counts 2 cells added (goal 0) where `base_layers` finds none; the two
-  revision partners, which had no connected pin in the base, are the likely count.
-- ECO 2 misses setup at SS by 21.4 ps: counter 6's carry (the WRAPPED_LANES sum) reaches the
-  flag's first register through three spare gates. A placement trial on an earlier build of the
-  base read +136 ps. The interface specification allows the flag one or two edges of latency; a
-  register on counter 6's pass term would take the carry off that path (not tried).
 - ECO 2 routes the base nets that gain a load anew, so M5 to M7 and V4 to V6 change with M1 to
   M4; only M8, M9 and the vias between them are held. Holding M5 and up needs a route that keeps
   an existing net's wiring and adds the new branch.
-- Flat timing at the top misses hold by 2.4 ps at SS, from `scan_in[54]` into its chain's first
-  flop (sign-off's own hold on the top passes at every corner).
-- The top's global route ends with 3 overflowed gcell edges (final netlist: 1), 0 the target. One
-  further attempt at the cause shown by the congestion report (islands of two rows kept 3 um clear
-  of Release 1.4's overflowed gcells over their whole width) gave 12 and was not adopted.
+- The top's global route ends with 3 overflowed gcell edges (final netlist routed again: 4), 0 the
+  target. One further attempt at the cause shown by the congestion report (islands of two rows
+  kept 3 um clear of Release 1.4's overflowed gcells over their whole width) gave 12 and was not
+  adopted.
+- The placement trial of ECO 2 read the carries' paths some 150 ps better than sign-off after
+  routing, so it did not foresee the first layout's miss.
 - The top's hold-fix count swings by about 2,000 cells between near-identical runs (2,525 to
-  4,572 in this release's trials); t13 has 2,533.
+  4,572 in this release's trials); t14 has 2,526.
 - WRAPPED_LANES bits 1 and 2 may rest on random cycles in the sign-off's `rtl` check, as in
   Release 1.3 (this run: 2 of 43,970 compare points, bits 1 and 2 of WRAPPED_LANES, rest on 20,000 random cycles; `equiv` proves them).
 - The main bench cannot reach a saturated counter (2^32 events); saturation is tested by the
@@ -170,8 +164,8 @@ Known weaknesses:
 - The hold ECO's margins rest on the correlation measured on Release 1.2's top and on t13 (the
   larger of the two for each class). The flow's own extraction gives nets 10 to 17% more
   capacitance than the sign-off's, so a margin measured on one layout may not carry over to
-  another; the sign-off's hold on this layout (+2.2 ps at FF, +8.0 ps at TT, +8.4 ps at SS) is
-  the check.
+  another; the sign-off's hold on t14, whose placement and tree are t13's (+2.2 ps at FF,
+  +9.8 ps at TT, +12.3 ps at SS), is the check.
 - The repair after the tree still inserts 2,513 hold buffers, 1,664 of them on request port
   inputs: an input budget's reference register and the capture register share much of the
   tree, on which the timer gives no common-path credit. Clocking the input registers further
@@ -207,7 +201,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the sign-off command's source, bench and mutant checks at both levels and on ECO 2's
 patched copy, the counter saturation bench on the RTL (and on counters that wrap, where it must
-fail), ECO 2's flag bench on its patched RTL and on four faulty copies that must fail, the bench at bank
+fail), ECO 2's flag bench on its patched RTL and on five faulty copies that must fail, the bench at bank
 queue depths 4 and 12, the partition flow through global placement with its flow checks, the
 equivalence proof of that netlist, the early constraint check of both levels and the floorplan and
 scan holder. Other targets:
