@@ -49,9 +49,9 @@ specification) or the layout run that covers the case.
        the same edge that clears the input register, so an accepted gather is
        lost.
      - medium
-     - Both resets are synchronized for assertion and release. ``req_ready``
-       and ``apb_ready`` are low in every cycle in which their domain's
-       synchronized reset is asserted.
+     - Both resets are synchronized for assertion and release. ``req_ready``,
+       ``ret_valid`` and ``apb_ready`` are low in every cycle in which their
+       domain's synchronized reset is asserted.
      - Reset runs: each reset at every phase of a request handshake and an
        APB transfer, and an access in the first cycle after each reset.
    * - R4

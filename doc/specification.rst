@@ -420,9 +420,9 @@ Both resets are active low. Each passes a two-flop synchronizer
 the synchronized reset is the synchronous reset of every register in that
 domain. No ASAP7 scan flip-flop has an asynchronous reset, and an
 asynchronous assertion feeding synchronous resets could complete a transfer
-on the same edge that clears its register. ``req_ready`` and ``apb_ready``
-are low in every cycle in which their domain's synchronized reset is
-asserted. When ``test_mode`` is 1 the reset pin replaces the synchronizer
+on the same edge that clears its register. ``req_ready``, ``ret_valid`` and
+``apb_ready`` are low in every cycle in which their domain's synchronized
+reset is asserted. When ``test_mode`` is 1 the reset pin replaces the synchronizer
 output. The partitions get the top's synchronized core reset and register it
 once at their input.
 

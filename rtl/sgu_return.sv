@@ -102,6 +102,7 @@ module sgu_return
   logic [RETURN_ENTRIES-1:0] retire_select;
   logic                      head_complete;
   logic                      output_load;
+  logic                      valid_register;
 
   always_comb begin
     for (int entry = 0; entry < RETURN_ENTRIES; entry++) begin
@@ -110,7 +111,7 @@ module sgu_return
   end
 
   assign head_complete = |(retire_select & complete);
-  assign output_load = !ret_valid | ret_ready;
+  assign output_load = !valid_register | ret_ready;
   assign retire = head_complete & output_load;
 
   always_ff @(posedge clk) begin
@@ -169,13 +170,17 @@ module sgu_return
     ret_data <= retire_data;
   end
 
+  // The port is low in every cycle of the synchronized reset, as req_ready is, so that no vector
+  // is taken at the edge that clears the register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ret_valid <= 1'b0;
+      valid_register <= 1'b0;
     end else begin
-      ret_valid <= retire | (ret_valid & !ret_ready);
+      valid_register <= retire | (valid_register & !ret_ready);
     end
   end
+
+  assign ret_valid = valid_register & rst_n;
 
   // CHECKS
   // The checks start at the first reset, because a simulation may begin from a random state that
