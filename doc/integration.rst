@@ -141,14 +141,15 @@ Clocks and resets
        ``pclk`` periods (60 ns) and 4 ``clk`` periods
    * - ``presetn``
      - active low, asserted and released at any time, low for at least 4
-       ``pclk`` periods (40 ns)
+       ``pclk`` periods (40 ns) and 3 ``pclk`` periods plus 3 ``clk``
+       periods
    * - ``test_mode``, ``scan_en``
      - 0 in functional use
 
-Both clocks must run while either reset is asserted. Each reset is
-synchronized inside the block in its own domain, and either may be asserted
-alone. What each reset does is given in the interface specification,
-section Resets.
+Both clocks must run while either reset is asserted, and outside a reset
+either may stop. Each reset is synchronized inside the block in its own
+domain, and either may be asserted alone. What each reset does is given in
+the interface specification, section Resets.
 
 Port timing
 ===========

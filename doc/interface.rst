@@ -269,7 +269,8 @@ requests meet on one word or one resource the outcome is as follows.
    * - slot conflicts (two enabled lanes of one slot group, l[3:2], on one
        partition)
      - timing only
-   * - bank conflicts (lanes or vectors on different words of one bank)
+   * - bank conflicts (two enabled lanes of one vector on one bank, whether
+       or not they share a word, or vectors on different words of one bank)
      - timing only
    * - collisions of a queue write and a queue read in one even or odd set
      - timing only
@@ -296,14 +297,16 @@ so::
 
     gather_latency_cycles = (cycle in which ret_valid is first high) - 4 = 8
 
-The specification's limit is 12.
+The specification's limit is 12. A gather with no enabled lane may return
+sooner, in request order.
 
 Throughput
 ==========
 
 Each figure is measured on a steady stream with ``ret_ready`` held at 1. It
 is the number of cycles between the first and the last event of the stream,
-divided by the work carried from the first event up to the last. For gathers
+divided by the work of the events after the first, up to and including the
+last. For gathers
 the event is a return handshake. Streams of updates return nothing, so their
 event is a request handshake once the queue has filled and ``req_ready``
 paces the stream at the rate at which the unit drains it. The gather and
@@ -438,7 +441,8 @@ including 0x00C.
      - enabled lanes whose 33-bit sum exceeded 8191
 
 Bits not listed read 0. STATUS busy is 1 while a vector waits or issues, a
-bank credit is outstanding, or a return entry is allocated. The queue level
+bank credit is outstanding, a return entry is allocated, or ``ret_valid`` is
+high. The queue level
 is the number of vectors accepted and not yet completely issued, saturating
 at 255.
 
@@ -517,10 +521,12 @@ changes. No port accepts a transfer while the logic behind it is in reset.
    * - ``rst_n``
      - 6 ``pclk`` periods (60 ns) and 4 ``clk`` periods
    * - ``presetn``
-     - 4 ``pclk`` periods (40 ns)
+     - 4 ``pclk`` periods (40 ns) and 3 ``pclk`` periods plus 3 ``clk``
+       periods
 
-Both clocks must run during either reset. The lengths are derived in the
-specification, section Clocks and resets.
+Both clocks must run during either reset. Outside a reset either clock may
+stop, and an access waits while ``clk`` is stopped. The lengths are derived
+in the specification, section Clocks and resets.
 
 Core reset alone
 ----------------

@@ -182,7 +182,8 @@ edge.
 
 A gather that finds the unit empty is at the head in cycle 4 (the fixed entry
 latency) and ``ret_valid`` rises in cycle 12. The gather latency is counted
-from the head, 8 cycles against the limit of 12.
+from the head, 8 cycles against the limit of 12. A gather with no enabled
+lane may return sooner, in request order.
 
 Request queue
 =============
@@ -441,18 +442,29 @@ Both clocks must run during a reset.
 * On the ``pclk`` side an access waiting for the acknowledge must see the core
   reset and end before the core leaves it, or the core would take a stale
   request after release. The core's synchronized reset asserts within 3
-  ``clk`` periods (2.8 ns), the ``pclk`` synchronizer shows it within 3
+  ``clk`` periods of the pin falling and stays asserted until at least 2
+  ``clk`` periods after it rises. The ``pclk`` synchronizer shows it within 3
   ``pclk`` periods (two flops and the phase of the first sampling edge), and
-  the access completes and drops its request on the next ``pclk`` edge. That
-  is about 33 ns, and 60 ns leaves more than two ``pclk`` periods of margin.
+  the access completes and drops its request on the next ``pclk`` edge. The
+  pin must therefore be low for more than 4 ``pclk`` periods plus 1 ``clk``
+  period. The 60 ns cover that while ``clk`` is faster than 20 ns, and the 4
+  ``clk`` periods once it is slower than 13.3 ns.
 
-``presetn`` must be low for at least 4 ``pclk`` periods (40 ns). It must be
-caught by the ``pclk`` synchronizer and hold for one edge on which every
-``pclk`` register is reset, which clears the request. The ``clk`` side then
-sees the request fall through its two flops and drops the acknowledge, in
-under 3 ns, so the acknowledge is low before the ``pclk`` side can raise a
-new request. That is about 2.3 periods, and four leave more than one to
-spare.
+``presetn`` must be low for at least 4 ``pclk`` periods (40 ns) and at least
+3 ``pclk`` periods plus 3 ``clk`` periods.
+
+* The ``pclk`` synchronizer must catch the reset and hold it for one edge on
+  which every ``pclk`` register is reset. That edge clears the request of a
+  cut access, at most 3 ``pclk`` periods after the pin falls.
+* The ``clk`` side sees the request through two flops, so it can still raise
+  the acknowledge of the cut access up to 2 ``clk`` periods after the request
+  falls. The ``pclk`` side samples the acknowledge for its first access after
+  the reset no earlier than the first ``pclk`` edge after the pin rises. An
+  acknowledge that rises after that sample completes the new access with the
+  cut access's snapshot as good data, so the pin must be low for at least 3
+  ``pclk`` periods plus 2 ``clk`` periods. The second minimum leaves one
+  ``clk`` period spare, and at 943 ps the first governs. A minimum in ``pclk``
+  periods alone does not hold once ``clk`` is slower than ``pclk``.
 
 APB crossing
 ============
