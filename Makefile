@@ -21,18 +21,18 @@ include eco/eco.mk
 LEVELS := sgu_partition sgu_top
 
 # CONTINUOUS INTEGRATION
-# Sources and bench at both levels, the counter saturation bench on the RTL, ECO 2's patched
-# copy (sources, bench, mutants and its saturation bench with its faults), the partition
-# through global placement, its equivalence with the RTL, the early constraint check of both
-# levels and the floorplan and scan targets of the placed partition.
+# Sources, bench, coverage and mutants at both levels, the counter saturation bench on the RTL,
+# ECO 2's patched copy (sources, bench, coverage, mutants and its saturation bench with its
+# faults), the partition through global placement, its equivalence with the RTL, the early
+# constraint check of both levels and the floorplan and scan targets of the placed partition.
 .PHONY: ci bench-check early-check floorplan-check
 ci: bench-check saturation-rtl saturation-fault eco2-bench-check eco2-saturation-rtl eco2-saturation-faults \
     depth place-sgu_partition equivalence-sgu_partition early-check floorplan-check
 	@echo "ci: all steps passed"
 
 bench-check:
-	$(SIGNOFF) run signoff/sgu_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci-sgu_top
-	$(SIGNOFF) run signoff/sgu_partition.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci-sgu_partition
+	$(SIGNOFF) run signoff/sgu_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-sgu_top
+	$(SIGNOFF) run signoff/sgu_partition.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-sgu_partition
 
 early-check: place-sgu_partition synth-sgu_top
 	$(SIGNOFF) run signoff/sgu_partition.toml -j $(SIGNOFF_JOBS) --early build/sgu_partition/3_3_place_gp.def --out build/signoff/early-sgu_partition

@@ -85,10 +85,10 @@ $(eval $(call eco2_fault,carry-alone,s/overflow_enable = rst_n & !clear_counters
 $(eval $(call eco2_fault,set-over-clear,s/overflow_enable = rst_n & !clear_counters & /overflow_enable = rst_n \& /,after a clear against a stream))
 $(eval $(call eco2_fault,wrapped-lost,s/overflow_enable & carry\[COUNT_WRAPPED\]/1'b0/,after 16 lanes from 0xFFFF_FFF8: read 00000000))
 
-# SOURCES, BENCH AND MUTANTS OF THE PATCHED COPY
+# SOURCES, BENCH, COVERAGE AND MUTANTS OF THE PATCHED COPY
 .PHONY: eco2-bench-check
 eco2-bench-check: $(ECO2_WORK)/designs/sgu_top.json
-	$(SIGNOFF) run signoff/sgu_top_eco2.toml -j $(SIGNOFF_JOBS) --only design,bench,mutants --out build/signoff/ci-sgu_top_eco2
+	$(SIGNOFF) run signoff/sgu_top_eco2.toml -j $(SIGNOFF_JOBS) --only design,bench,coverage,mutants --out build/signoff/ci-sgu_top_eco2
 
 # SYNTHESIS OF THE PATCHED RTL
 # The reference for the equivalence of the ECO's final netlist, with the top's own settings.

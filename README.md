@@ -199,7 +199,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off command's source, bench and mutant checks at both levels and on ECO 2's
+It runs the sign-off command's source, bench, coverage and mutant checks at both levels and on ECO 2's
 patched copy, the counter saturation bench on the RTL (and on counters that wrap, where it must
 fail), ECO 2's flag bench on its patched RTL and on five faulty copies that must fail, the bench at bank
 queue depths 4 and 12, the partition flow through global placement with its flow checks, the
