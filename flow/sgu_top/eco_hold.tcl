@@ -47,6 +47,73 @@ report_slack "BEFORE ECO"
 report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 \
   -format end -digits 2
 
+# SETUP REPAIR
+# Cells on paths short of their target at the slow corner (ECO_SETUP_PORT_TARGET from an input
+# port, ECO_SETUP_TARGET from a register) move to a faster threshold voltage of the same
+# footprint, RVT to LVT and then LVT to SLVT. The kit draws each such pair with the
+# same pin shapes, so no cell moves and no wire changes. Each round takes the slowest stage of
+# every short path that can still move and times the result on the extracted parasitics.
+# Flip-flops and the clock tree keep their cells.
+proc faster_master {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> base vt]} {
+    return ""
+  }
+  if {[regexp {^(DFF|SDF|ICG|TIE|TAP|FILL|DECAP)} $name] || [regexp {^clkbuf_} [$inst getName]]} {
+    return ""
+  }
+  set master [[ord::get_db] findMaster $base[dict get {R L L SL} $vt]]
+  return [expr {$master eq "NULL" ? "" : $master}]
+}
+
+set setup_swaps 0
+for {set round 1} {$round <= $::env(ECO_SETUP_ROUNDS)} {incr round} {
+  set widest [expr {max($::env(ECO_SETUP_TARGET), $::env(ECO_SETUP_PORT_TARGET))}]
+  set short {}
+  foreach path_end [sta::find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $widest] {
+    set from_port [[get_property $path_end startpoint] is_top_level_port]
+    set target [expr {$from_port ? $::env(ECO_SETUP_PORT_TARGET) : $::env(ECO_SETUP_TARGET)}]
+    if {[get_property $path_end slack] < $target} {
+      lappend short $path_end
+    }
+  }
+  set picks [dict create]
+  foreach path_end $short {
+    set slowest ""
+    set slowest_delay -1
+    set previous_time ""
+    foreach point [$path_end points] {
+      set pin [$point pin]
+      set time [$point arrival]
+      if {$previous_time ne "" && [get_property $pin direction] eq "output" && ![$pin is_top_level_port]} {
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {[faster_master $inst] ne "" && $time - $previous_time > $slowest_delay} {
+          set slowest $inst
+          set slowest_delay [expr {$time - $previous_time}]
+        }
+      }
+      set previous_time $time
+    }
+    if {$slowest ne ""} {
+      dict set picks [$slowest getName] $slowest
+    }
+  }
+  puts "setup round $round: [llength $short] endpoints under their target, [dict size $picks] cells to swap"
+  if {[dict size $picks] == 0} {
+    break
+  }
+  dict for {name inst} $picks {
+    set from [[$inst getMaster] getName]
+    set to [[faster_master $inst] getName]
+    replace_cell [get_cells $name] $to
+    incr setup_swaps
+    puts "setup swap: $name $from to $to"
+  }
+}
+puts "setup swaps: $setup_swaps"
+report_slack "AFTER SETUP SWAPS"
+
 # CELLS BEFORE THE ECO
 set fill_masters {}
 foreach inst [$block getInsts] {

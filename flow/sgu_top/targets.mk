@@ -103,6 +103,12 @@ sgu_top_ECO_TYPICAL_PORT_HOLD_MARGIN = 8.5
 sgu_top_ECO_HOLD_CELL_DELAY = 10
 sgu_top_ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
 sgu_top_ECO_SETUP_GUARD = 40
+# The setup goal at sign-off is +40 ps. On t15 this session's extraction read the worst path
+# between registers 13.8 ps tighter than sign-off, and the worst from req_valid 1.2 ps looser,
+# so each target leaves some 4 ps in hand.
+sgu_top_ECO_SETUP_TARGET = 30
+sgu_top_ECO_SETUP_PORT_TARGET = 45
+sgu_top_ECO_SETUP_ROUNDS = 30
 sgu_top_ECO_PORT_BUFFER = BUFx12f_ASAP7_75t_L
 # The kit's tap rule asks for a tap within 30 um of every cell; the stock tapcell spacing is 25.
 sgu_top_ECO_TAP_CELL = TAPCELL_ASAP7_75t_L
@@ -120,13 +126,14 @@ $(sgu_top_ECO)/5_route.odb $(sgu_top_ECO)/5_route.sdc &: $(sgu_top_RESULTS)/6_fi
 	  DONT_USE_CELLS='$(ASAP7_DONT_USE)' PLATFORM_DIR=$(ASAP7_DIR) PROJECT_FLOW=$(FLOW_DIR) \
 	  RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
 	  ECO_HOLD_MARGIN=$(sgu_top_ECO_HOLD_MARGIN) ECO_HOLD_CELL_DELAY=$(sgu_top_ECO_HOLD_CELL_DELAY) ECO_HOLD_CELL=$(sgu_top_ECO_HOLD_CELL) ECO_SETUP_GUARD=$(sgu_top_ECO_SETUP_GUARD) \
+	  ECO_SETUP_TARGET=$(sgu_top_ECO_SETUP_TARGET) ECO_SETUP_PORT_TARGET=$(sgu_top_ECO_SETUP_PORT_TARGET) ECO_SETUP_ROUNDS=$(sgu_top_ECO_SETUP_ROUNDS) \
 	  ECO_PORT_HOLD_MARGIN=$(sgu_top_ECO_PORT_HOLD_MARGIN) ECO_TYPICAL_HOLD_MARGIN=$(sgu_top_ECO_TYPICAL_HOLD_MARGIN) \
 	  ECO_TYPICAL_PORT_HOLD_MARGIN=$(sgu_top_ECO_TYPICAL_PORT_HOLD_MARGIN) \
 	  ECO_PORT_BUFFER=$(sgu_top_ECO_PORT_BUFFER) \
 	  ECO_TAP_CELL=$(sgu_top_ECO_TAP_CELL) ECO_TAP_DISTANCE=$(sgu_top_ECO_TAP_DISTANCE) \
 	  $(PNR_CMD) $(FLOW_DIR)/sgu_top/eco_hold.tcl > $(sgu_top_ECO_LOGS)/5_4_eco_hold.log 2>&1 \
 	  || (tail -n 30 $(sgu_top_ECO_LOGS)/5_4_eco_hold.log; exit 1)
-	grep -A1 -E "^(BEFORE|AFTER) ECO|^worst slack|^tns|violating endpoints|cells added" \
+	grep -A1 -E "^(BEFORE|AFTER) ECO|^AFTER SETUP|^setup (round|swaps)|^worst slack|^tns|violating endpoints|cells added" \
 	  $(sgu_top_ECO_LOGS)/5_4_eco_hold.log
 
 $(sgu_top_ECO)/6_final.odb $(sgu_top_ECO)/6_final.def $(sgu_top_ECO)/6_final.gds &: $(sgu_top_ECO)/5_route.odb
