@@ -385,23 +385,26 @@ Each row was run on the design as it stands. Bench runs are the sign-off command
      - No change was aimed at the path; the new placement and repair took it off the critical
        list.
    * - P1
-     - ``make spare-check`` on p10 and t14: 30 islands (330 cells, 1.62%) and 106 islands (1,166
-       cells, 1.92%), every logic cell within 19.5 and 30.3 um of an island in the final layouts
+     - ``make spare-check`` on p10 and t15: 30 islands (330 cells, 1.62%) and 103 islands (1,133
+       cells, 1.86%), every logic cell within 19.5 and 32.7 um of an island in the final layouts
        (limit 35 um), every spare input on its tie, spare flops in the scan chains (scan shift
        passes through 10 and 61 chains); fails on the partition taken as a top.
      - At the top the spare flops have leaves of their own (``runs/h02-spare-cells.rst``).
    * - P2
-     - ``make spare-check`` on t14: eight ties found by their read-multiplexer pins, partners of
-       the other polarity 0.3 to 1.7 um away, each driving a net of its own with no load. ECO 2's
+     - ``make spare-check`` on t15: eight ties found by their read-multiplexer pins, partners of
+       the other polarity 0.2 to 1.0 um away, each driving a net of its own with no load. ECO 2's
        gate-level simulation reads ID 0x5347_5502.
      -
    * - P3
-     - ECO 2 on t14 in the clean run of Release 1.5 (``runs/release-1.5.rst``): SIGNOFF PASS (30 checks), setup at SS +44.4 ps against the goal of +40 ps, hold +2.2 ps at FF, power 220.6 mW and IR 1.040% as the base.
+     - ECO 2 on t15 in the clean run of ``7498667`` (``runs/s02-clean-signoff.rst``): SIGNOFF
+       PASS (30 checks), setup at SS +43.6 ps against the goal of +40 ps, hold +4.2 ps at FF,
+       power 221.1 mW and IR 1.040% as the base; on t14 in Release 1.5, +44.4 ps.
        ``frozen`` passes with no cell added, removed, resized or moved.
      - M5 to M7 are not held (S1).
    * - S1
      - ECO 2's ``frozen`` check passes with M8, M9 and their vias held; the clock tree is
-       unchanged (``clock_tree`` kept); hold +2.2 ps at FF, +9.8 ps at TT and +12.3 ps at SS, as the base.
+       unchanged (``clock_tree`` kept); on t15 hold +4.2 ps at FF, +10.4 ps at TT and +11.2 ps
+       at SS, as the base.
      - The base nets that gain a load are routed anew, so M5 to M7 change too.
    * - S2
      - The ties survive synthesis and both floorplan repairs, and the layout finds them by their
@@ -411,8 +414,9 @@ Each row was run on the design as it stands. Bench runs are the sign-off command
    * - S3
      - The placement trial read +136.4 ps on the worst new path; the first layout of ECO 2 then
        read -21.4 ps at SS after routing, a second +8.0 ps. With each carry one spare gate from a
-       group register, ECO 2's new paths read +95.9 ps and more at SS, and its setup is the
-       base's own worst path, +44.4 ps (``runs/x02-eco2-overflow-flag.rst``).
+       group register, ECO 2's new paths read +95.9 ps and more at SS on t14, and its setup is
+       a path of the base, +44.4 ps on t14 and +43.6 ps on t15
+       (``runs/x02-eco2-overflow-flag.rst``, ``runs/t15-return-valid-reset.rst``).
      - The placement trial does not foresee routed timing on the carries' paths.
    * - S4
      - The flag bench's cases pass on the patched RTL and on ECO 2's netlist; every counter held

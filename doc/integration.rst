@@ -14,23 +14,30 @@ of 0xFFFF_FFFF should take it as at least 2^32 - 1 events and clear the
 counters (CTRL bit 2). Release 1.3 made the change as an ECO on the Release 1.2
 top; in Release 1.4 the top is implemented again from RTL that holds it.
 
+From commit ``7498667`` (signed off, not yet a release) ``ret_valid`` is
+low in every cycle in which the synchronized core reset is asserted, as ``req_ready`` is, so that no vector is taken inside
+the reset. A receiver that writes off the gathers in flight once it sees the
+reset at the port needs this. The top is implemented again from that RTL (run
+t15), with the same outline, pins and supply.
+
 From Release 1.5 both levels carry islands of spare cells, and the ID
 register's bits 7:0 hold the revision (0x01) in tie cells, so that a later fix
 can be made in metal alone. ECO 2 shows one: STATUS bit 1 becomes a sticky
 overflow flag and the revision reads 0x02 (interface specification, Overflow
-flag). ECO 2 changes no port, pin, outline or cell of the top; it reconnects
-18 spare cells and two revision partners, and its views differ from the base's
-in timing only, by the flag's logic. Its sign-off in the release run gave the
-base's timing (setup at SS +44.4 ps, hold +2.2 ps at FF), 220.6 mW at the power
-virus (0.002 mW over the base) and an IR drop of 1.040%, and ``make
-eco2-views`` writes its views to ``build/views-eco2`` and reads them back as
-the base's (``runs/x02-eco2-overflow-flag.rst``).
+flag). ECO 2 changes no port, pin, outline or cell of the top; on t15 it
+reconnects 19 spare cells and two revision partners, and its views differ from
+the base's in timing only, by the flag's logic. Its sign-off in the clean run
+of ``7498667`` gave setup at SS +43.6 ps and the base's hold (+4.2 ps at FF),
+221.1 mW at the power virus (0.0015 mW over the base) and an IR drop of
+1.040%, and ``make eco2-views`` writes its views to ``build/views-eco2`` and
+reads them back as the base's (``runs/x02-eco2-overflow-flag.rst``,
+``runs/t15-return-valid-reset.rst``).
 
-The figures below come from the top's layout of run t14 and the partition's
+The figures below come from the top's layout of run t15 and the partition's
 layout of run p10, both built by ``make signoff`` from a clean checkout of
-commit ``4ea3e60``; these are the base layouts of Release 1.5. Both levels have the same
-outline, pins, supply and clocks as Release 1.4; their cells, spares, tree and
-timing differ.
+commit ``7498667``, which are signed off but not yet released. Both levels have the
+same outline, pins, supply and clocks as Release 1.4; the top's cells, spares,
+tree and timing differ from Release 1.5's, and the partition is Release 1.5's.
 
 Outline and pins
 ================
@@ -111,15 +118,15 @@ power-virus power, shared between the levels:
    * - top (bumps to partition pins)
      - 2.0%
      - 2.5%
-     - 1.016% VDD, 1.040% VSS (run t14)
+     - 1.016% VDD, 1.040% VSS (run t15)
    * - partition (its pins to its cells)
      - 0.4%
      - 0.5%
      - 0.179% VDD, 0.166% VSS (run p10)
 
-Power at the power-virus workload, at TT, is 220.6 mW for the whole unit
-(run t14) and 40.4 mW for one partition (run p10), of which the spares take
-0.35 mW at the top and 0.10 mW in each partition (their flops' clock pins). The sign-off's power adds
+Power at the power-virus workload, at TT, is 221.1 mW for the whole unit
+(run t15) and 40.4 mW for one partition (run p10), of which the spares take
+0.34 mW at the top and 0.10 mW in each partition (their flops' clock pins). The sign-off's power adds
 the specification's 1.0 mW for each 256x32 SRAM and 2.5 mW for each 64x256
 SRAM to the power that each SRAM's Liberty model already gives, so these
 figures and the drops above are estimates on the high side.
@@ -157,7 +164,7 @@ Port timing
 Port budgets count from the mean arrival of the port's clock at the block's
 own registers (the partitions' registers lie inside their macros and are not
 counted). The port registers lie within 47 ps of that mean, and the build of
-run t14 measured 23.0 ps at SS (Release 1.4: 29.4 ps). The 818 registers
+run t15 measured 25.9 ps at SS (Release 1.5: 23.0 ps). The 818 registers
 behind the request port's inputs clock from a tree net above their clock
 gate, as in Release 1.4, which gives the inputs more hold and costs them as
 much setup, where they have over 400 ps to spare. The delays below are those outside the block.
@@ -276,7 +283,7 @@ analysis, as the sign-off does. Each written SDC is read back at each corner
 in a fresh session on ``LEVEL.v`` and ``LEVEL.spef``, and must give the same
 worst slack and the same ``check_setup`` report as the source constraints.
 The 29 unread ``apb_wdata`` bits remain as unconstrained endpoints in both.
-On the layouts of runs t14 and p10 (the clean build of ``4ea3e60``) the read-back gave:
+On the layouts of runs t15 and p10 (the clean build of ``7498667``) the read-back gave:
 
 .. list-table::
    :header-rows: 1
@@ -287,10 +294,10 @@ On the layouts of runs t14 and p10 (the clean build of ``4ea3e60``) the read-bac
      - Setup FF
      - Hold FF
    * - ``sgu_top``, ``func``
-     - 28.38 ps
-     - 13.20 ps
-     - 214.79 ps
-     - 5.34 ps
+     - 30.06 ps
+     - 13.88 ps
+     - 203.03 ps
+     - 5.08 ps
    * - ``sgu_partition``, ``func``
      - 32.83 ps
      - 3.86 ps

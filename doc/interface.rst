@@ -306,10 +306,9 @@ Throughput
 Each figure is measured on a steady stream with ``ret_ready`` held at 1. It
 is the number of cycles between the first and the last event of the stream,
 divided by the work of the events after the first, up to and including the
-last. For gathers
-the event is a return handshake. Streams of updates return nothing, so their
-event is a request handshake once the queue has filled and ``req_ready``
-paces the stream at the rate at which the unit drains it. The gather and
+last. For gathers the event is a return handshake. Streams of updates return
+nothing, so their event is a request handshake once the queue has filled and
+``req_ready`` paces the stream at the rate at which the unit drains it. The gather and
 scatter-add streams have no slot or bank conflicts.
 
 .. list-table::
@@ -442,9 +441,8 @@ including 0x00C.
 
 Bits not listed read 0. STATUS busy is 1 while a vector waits or issues, a
 bank credit is outstanding, a return entry is allocated, or ``ret_valid`` is
-high. The queue level
-is the number of vectors accepted and not yet completely issued, saturating
-at 255.
+high. The queue level is the number of vectors accepted and not yet
+completely issued, saturating at 255.
 
 The revision in ID bits 7:0 is 0x01 in the base design. Each of its bits is
 driven by a tie cell, so a later revision can change it by metal alone.

@@ -96,6 +96,13 @@ Changes after the freeze
      - the main bench's ID read (0x5347_5501, unchanged); the layout's revision check finds each
        bit's tie by the read-multiplexer pin that it drives, with a tie of the other polarity
        beside it (``make spare-check``)
+   * - ``sgu_return``: ``ret_valid`` is the valid register ANDed with the synchronized core reset,
+       and the return logic reads the register itself (Release 1.6)
+     - interface specification, Core reset alone: ``ret_valid`` is low in every cycle in which
+       the synchronized core reset is asserted; the register cleared only at the edge after the
+       reset asserted, so a receiver could take one vector inside the reset
+     - the locked main bench checks ``ret_valid`` at every edge of the reset in its
+       ``reset_core`` run, which failed on the unmended RTL (``runs/t15-return-valid-reset.rst``)
 
 The partition's RTL is unchanged since the freeze, and its synthesis reads only its own files,
 so the top's changes do not rebuild its netlist.

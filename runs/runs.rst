@@ -376,3 +376,32 @@ first column gives the lines it comes from. Area is the die.
      - 1 (patched netlist routed again)
      - 0
      - as t11
+   * - t15 first layout of the top with ``ret_valid`` low in the core reset
+       (``runs/t15-return-valid-reset.rst``)
+     - top
+     - GDS in the working build; sign-off ``--only slack,electrical``; 3,068 hold-fix cells
+     - +35.2 (goal +40, not adopted)
+     - 0
+     - +4.2
+     - 4
+     - 0
+     - as t11
+   * - t15 the same with setup swaps to a faster threshold voltage in the ECO stage (18 cells),
+       SIGNOFF PASS
+     - top
+     - GDS, whole sign-off with ``--record`` in a clean clone; 3,068 hold-fix cells
+     - +45.9
+     - 0
+     - +4.2
+     - 4 (final netlist routed again: 2)
+     - 0
+     - as t11
+   * - x02 ECO 2 on t15, metal only, SIGNOFF PASS
+     - top
+     - GDS, whole sign-off with ``--record`` in a clean clone
+     - +43.6 (the base's path from ``req_valid``)
+     - 0
+     - +4.2
+     - 2 (patched netlist routed again)
+     - 0
+     - as t11

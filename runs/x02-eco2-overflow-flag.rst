@@ -5,6 +5,9 @@ ECO 2 makes STATUS bit 1 a sticky flag that a counting addition past 0xFFFF_FFFF
 later (interface specification, Overflow flag), and makes the revision read 0x02. It is made on
 the spare and tie cells of Release 1.5's base top (t14) without adding, removing, resizing or
 moving a cell, and only the changed nets are routed, with every other net's wiring held.
+This record gives ECO 2 on t14. From t15 on, the base with ``ret_valid`` low in the core reset,
+the same scripts make ECO 2 on t15; its spares, route and figures there are in
+``runs/t15-return-valid-reset.rst``.
 
 Function and where it comes from
 --------------------------------

@@ -12,14 +12,14 @@ gds = "build/sgu_top/results/asap7/sgu_top/eco2/6_final.gds"
 # FROZEN
 # The start is the base top's final DEF (the hold ECO's layout). Every cell, fill included,
 # keeps its master and place, and the ECO only reconnects spare and tie cells. Only the
-# changed nets are routed, up to M4, with every other net's wiring held. Eleven of them are
+# changed nets are routed, up to M4, with every other net's wiring held. Twelve of them are
 # nets of the base that gain a load, and they are routed anew, so their old wiring on M5 to M7
-# goes (run x02); M8, M9 and the vias between them carry power only and stay as released.
+# goes (run t15); M8, M9 and the vias between them carry power only and stay as released.
 [frozen]
 start = "build/sgu_top/results/asap7/sgu_top/eco/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
-reason = "ECO 2 is a metal-only change on the spare cells of Release 1.5's base top"
+reason = "ECO 2 is a metal-only change on the spare cells of the base top"
 
 # ECO TARGETS
 [[goal]]
