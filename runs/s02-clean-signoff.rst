@@ -6,8 +6,9 @@ reset (interface specification, Core reset alone): the top implemented again fro
 (t15), ECO 2 made again on it by its own scripts, and the partition of Release 1.5 (p10). Its
 sources are those of commit ``7498667``; the commit that adds the sign-off record
 (``runs/signoff.csv``) and the run records follows it. Everything ran in a clean clone with an
-empty build folder and the specification lock beside it, on 15 cores. The release bars
-(``--release``) have not run on these sources, so they are not yet a release. Record:
+empty build folder and the specification lock beside it, on 15 cores. Of the release bars
+(``--release``), the base top's and the partition's passed on the record commit ``d9edc1d``; ECO 2's have
+not run, so these sources are not yet a release. Record:
 ``runs/t15-return-valid-reset.rst`` (the mend, t15 and ECO 2 on t15).
 
 Commands and verdicts
@@ -25,7 +26,18 @@ Commands and verdicts
      - ``make signoff: every step passed``; SIGNOFF PASS for the partition (28 checks passed),
        the base top (29) and ECO 2 (30), lock passing
      - 188 min
-
+   * - Release bars, base top (the record as committed in ``d9edc1d``)
+     - ``signoff run signoff/sgu_top.toml -j 8 --release``
+     - SIGNOFF PASS (30 checks passed, ``lock``, ``record``, ``levels`` and ``goals`` among them)
+     - 57 min
+   * - Release bars, partition
+     - ``signoff run signoff/sgu_partition.toml -j 8 --release``
+     - SIGNOFF PASS (29 checks passed, ``lock`` and ``record`` among them)
+     - 11 min
+   * - Release bars, ECO 2
+     - ``signoff run signoff/sgu_top_eco2.toml -j 8 --release``
+     - not run (open)
+     -
 ``make signoff`` ran, in this order: the partition's layout and sign-off, the top's layout and
 sign-off, the IR hot spots (none at either level), the hand-off views and their read-back, scan
 shift (10 and 61 chains), the four-state reset check, flat timing, port-register skew, the own

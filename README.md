@@ -14,9 +14,10 @@ core reset, as the interface specification asks, with the top implemented again 
 (t15) and ECO 2 made again on it by its own scripts. `make signoff SIGNOFF_FLAGS=--record` ran
 whole and uninterrupted in a clean clone of `7498667` with the specification lock beside
 it: `make signoff: every step passed` (188 min), with SIGNOFF PASS for the partition (p10,
-28 checks), the base top (t15, 29) and ECO 2 (30) (`runs/s02-clean-signoff.rst`). The release
-bars (`--release`) have not run on them, so they are not yet Release 1.6 (open). Release 1.5 is
-rebuilt from its commit `849ddd0` with `make signoff`.
+28 checks), the base top (t15, 29) and ECO 2 (30) (`runs/s02-clean-signoff.rst`). On the
+record commit `d9edc1d` the base top's release bars passed (`--release`, SIGNOFF PASS, 30
+checks), and so did the partition's (29 checks). ECO 2's have not run, so these sources are not
+yet Release 1.6 (open). Release 1.5 is rebuilt from its commit `849ddd0` with `make signoff`.
 
 ## Targets and results
 
@@ -159,9 +160,10 @@ Closed:
 
 Open:
 
-- The release bars (`signoff run ... --release`) have not run on the signed-off sources of
-  `7498667`, so they are not yet Release 1.6; the three configurations' bars take about
-  90 min after the whole `make signoff`.
+- ECO 2's release bars (`signoff run signoff/sgu_top_eco2.toml --release`) have not run on the
+  record commit `d9edc1d`, so the signed-off sources are not yet Release 1.6. The base top's
+  and the partition's bars passed there; each configuration's bars take about 10 to 60 min after the
+  whole `make signoff`.
 - ECO 2 routes the base nets that gain a load anew, so M5 to M7 and V4 to V6 change with M1 to
   M4; only M8, M9 and the vias between them are held. Holding M5 and up needs a route that keeps
   an existing net's wiring and adds the new branch.
